@@ -1,0 +1,51 @@
+# ============================================================================
+# Makefile : Downham-NFC build, bench, flow and sign-off
+# ============================================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -eu -o pipefail -c
+FLOW_HOME      ?= /opt/orfs/flow
+SIGNOFF_CONFIG  = signoff/downham_nfc.toml
+THREADS        ?= 8
+STDCELL_MODELS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+.DEFAULT_GOAL  := help
+
+.PHONY: help
+help:
+	@echo "targets: lint bench model ci signoff-ci early synth floorplan place repair dplace cts route finish views signoff"
+
+# ----------------------------------------------------------------------------
+# RTL lint
+# ----------------------------------------------------------------------------
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-PINCONNECTEMPTY \
+	    --timescale 1ns/1ps --top-module downham_nfc \
+	    rtl/*.v tb/models/*.v $(addprefix -v ,$(STDCELL_MODELS))
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+-include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Function checks that need only the sources
+.PHONY: signoff-ci
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+
+# Constraints and taps on the placed database
+.PHONY: early
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_place.odb
+
+.PHONY: ci
+ci: signoff-ci flow-ci early

@@ -1,0 +1,9 @@
+# ============================================================================
+# flow_scan_free.sdc : scan inputs released for placement and repair
+# ============================================================================
+
+# The flow appends this file to the functional modes. With scan_mode and
+# scan_en free the shift paths are timed on the functional clocks as well,
+# so that they get hold repair in the same pass as the functional paths.
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,1265 @@
+// ============================================================================
+// nfc_tb.sv : Downham-NFC top-level self-checking testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+module nfc_tb;
+  import nfc_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // The sources start at odd offsets so that no two of them run in step.
+  localparam real FAST_PERIOD = 1.25;
+  localparam real SLOW_PERIOD = 3.0;
+  localparam real REG_PERIOD  = 10.0;
+  localparam real SCAN_PERIOD = 10.0;
+
+  real  core_period  = 1.176;
+  logic clk_core     = 1'b0;
+  logic clk_phy_fast = 1'b0;
+  logic clk_phy_slow = 1'b0;
+  logic clk_reg      = 1'b0;
+  logic clk_scan     = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_period_ns = core_period;
+    #(0.313);
+    forever begin
+      clk_core   = 1'b1;
+      core_cycle = core_cycle + 1;
+      #(core_period / 2.0);
+      clk_core   = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(0.177);
+    forever begin
+      fast_rise_ps = now_ps();
+      clk_phy_fast = 1'b1;
+      #(FAST_PERIOD / 2.0);
+      clk_phy_fast = 1'b0;
+      #(FAST_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #(0.411);
+    forever begin
+      slow_rise_ps = now_ps();
+      clk_phy_slow = 1'b1;
+      #(SLOW_PERIOD / 2.0);
+      clk_phy_slow = 1'b0;
+      #(SLOW_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #(1.093);
+    forever begin
+      clk_reg = 1'b1;
+      #(REG_PERIOD / 2.0);
+      clk_reg = 1'b0;
+      #(REG_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #(2.719);
+    forever begin
+      clk_scan = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      clk_scan = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic                rst_core_n = 1'b0;
+  logic                rst_chan_n = 1'b0;
+  logic                rst_reg_n  = 1'b0;
+  logic                scan_mode  = 1'b0;
+  logic                scan_en    = 1'b0;
+  logic [7:0]          scan_in    = 8'h00;
+  logic [7:0]          scan_out;
+
+  logic                cmd_valid;
+  logic                cmd_ready;
+  logic [127:0]        cmd_data;
+  logic                cpl_valid;
+  logic                cpl_ready;
+  logic [95:0]         cpl_data;
+
+  logic                ldpc_wr_req_valid;
+  logic                ldpc_wr_req_ready;
+  logic [13:0]         ldpc_wr_req_tag;
+  logic                ldpc_wr_valid;
+  logic                ldpc_wr_ready;
+  logic [63:0]         ldpc_wr_data;
+  logic [13:0]         ldpc_wr_tag;
+  logic                ldpc_rd_valid;
+  logic                ldpc_rd_ready;
+  logic [63:0]         ldpc_rd_data;
+  logic [13:0]         ldpc_rd_tag;
+  logic                ldpc_rd_last;
+  logic                ldpc_rd_crc_err;
+  logic                ldpc_res_valid;
+  logic                ldpc_res_ready;
+  logic                ldpc_res_fail;
+  logic [13:0]         ldpc_res_tag;
+  logic                ldpc_flush_req;
+  logic                ldpc_flush_ack;
+
+  logic [15:0]         phy_dq_out;
+  logic                phy_dq_oe;
+  logic                phy_cle;
+  logic                phy_ale;
+  logic                phy_we;
+  logic                phy_re;
+  logic [NUM_DIES-1:0] phy_ce_n;
+  logic                phy_wp_n;
+  logic                phy_rate;
+  logic [15:0]         phy_dq_in;
+  logic                phy_dq_in_valid;
+  logic [NUM_DIES-1:0] phy_rb_n;
+
+  logic                reg_req;
+  logic                reg_we;
+  logic [7:0]          reg_addr;
+  logic [31:0]         reg_wdata;
+  logic                reg_ack;
+  logic [31:0]         reg_rdata;
+
+  downham_nfc dut (
+    .clk_core          (clk_core),
+    .clk_phy_fast      (clk_phy_fast),
+    .clk_phy_slow      (clk_phy_slow),
+    .clk_reg           (clk_reg),
+    .clk_scan          (clk_scan),
+    .rst_core_n        (rst_core_n),
+    .rst_chan_n        (rst_chan_n),
+    .rst_reg_n         (rst_reg_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .cmd_valid         (cmd_valid),
+    .cmd_ready         (cmd_ready),
+    .cmd_data          (cmd_data),
+    .cpl_valid         (cpl_valid),
+    .cpl_ready         (cpl_ready),
+    .cpl_data          (cpl_data),
+    .ldpc_wr_req_valid (ldpc_wr_req_valid),
+    .ldpc_wr_req_ready (ldpc_wr_req_ready),
+    .ldpc_wr_req_tag   (ldpc_wr_req_tag),
+    .ldpc_wr_valid     (ldpc_wr_valid),
+    .ldpc_wr_ready     (ldpc_wr_ready),
+    .ldpc_wr_data      (ldpc_wr_data),
+    .ldpc_wr_tag       (ldpc_wr_tag),
+    .ldpc_rd_valid     (ldpc_rd_valid),
+    .ldpc_rd_ready     (ldpc_rd_ready),
+    .ldpc_rd_data      (ldpc_rd_data),
+    .ldpc_rd_tag       (ldpc_rd_tag),
+    .ldpc_rd_last      (ldpc_rd_last),
+    .ldpc_rd_crc_err   (ldpc_rd_crc_err),
+    .ldpc_res_valid    (ldpc_res_valid),
+    .ldpc_res_ready    (ldpc_res_ready),
+    .ldpc_res_fail     (ldpc_res_fail),
+    .ldpc_res_tag      (ldpc_res_tag),
+    .ldpc_flush_req    (ldpc_flush_req),
+    .ldpc_flush_ack    (ldpc_flush_ack),
+    .phy_dq_out        (phy_dq_out),
+    .phy_dq_oe         (phy_dq_oe),
+    .phy_cle           (phy_cle),
+    .phy_ale           (phy_ale),
+    .phy_we            (phy_we),
+    .phy_re            (phy_re),
+    .phy_ce_n          (phy_ce_n),
+    .phy_wp_n          (phy_wp_n),
+    .phy_rate          (phy_rate),
+    .phy_dq_in         (phy_dq_in),
+    .phy_dq_in_valid   (phy_dq_in_valid),
+    .phy_rb_n          (phy_rb_n),
+    .reg_req           (reg_req),
+    .reg_we            (reg_we),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+  nfc_tb_nand u_nand (
+    .clk_phy_fast    (clk_phy_fast),
+    .clk_phy_slow    (clk_phy_slow),
+    .phy_dq_out      (phy_dq_out),
+    .phy_dq_oe       (phy_dq_oe),
+    .phy_cle         (phy_cle),
+    .phy_ale         (phy_ale),
+    .phy_we          (phy_we),
+    .phy_re          (phy_re),
+    .phy_ce_n        (phy_ce_n),
+    .phy_wp_n        (phy_wp_n),
+    .phy_rate        (phy_rate),
+    .phy_dq_in       (phy_dq_in),
+    .phy_dq_in_valid (phy_dq_in_valid),
+    .phy_rb_n        (phy_rb_n)
+  );
+
+  nfc_tb_bus_monitor u_monitor (
+    .clk_phy_fast (clk_phy_fast),
+    .clk_phy_slow (clk_phy_slow),
+    .rst_chan_n   (rst_chan_n),
+    .rst_core_n   (rst_core_n),
+    .phy_dq_out   (phy_dq_out),
+    .phy_dq_oe    (phy_dq_oe),
+    .phy_cle      (phy_cle),
+    .phy_ale      (phy_ale),
+    .phy_we       (phy_we),
+    .phy_re       (phy_re),
+    .phy_ce_n     (phy_ce_n),
+    .phy_wp_n     (phy_wp_n),
+    .phy_rate     (phy_rate)
+  );
+
+  nfc_tb_codec u_codec (
+    .clk_core          (clk_core),
+    .ldpc_wr_req_valid (ldpc_wr_req_valid),
+    .ldpc_wr_req_ready (ldpc_wr_req_ready),
+    .ldpc_wr_req_tag   (ldpc_wr_req_tag),
+    .ldpc_wr_valid     (ldpc_wr_valid),
+    .ldpc_wr_ready     (ldpc_wr_ready),
+    .ldpc_wr_data      (ldpc_wr_data),
+    .ldpc_wr_tag       (ldpc_wr_tag),
+    .ldpc_rd_valid     (ldpc_rd_valid),
+    .ldpc_rd_ready     (ldpc_rd_ready),
+    .ldpc_rd_data      (ldpc_rd_data),
+    .ldpc_rd_tag       (ldpc_rd_tag),
+    .ldpc_rd_last      (ldpc_rd_last),
+    .ldpc_rd_crc_err   (ldpc_rd_crc_err),
+    .ldpc_res_valid    (ldpc_res_valid),
+    .ldpc_res_ready    (ldpc_res_ready),
+    .ldpc_res_fail     (ldpc_res_fail),
+    .ldpc_res_tag      (ldpc_res_tag),
+    .ldpc_flush_req    (ldpc_flush_req),
+    .ldpc_flush_ack    (ldpc_flush_ack)
+  );
+
+  nfc_tb_host u_host (
+    .clk_core  (clk_core),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .cmd_data  (cmd_data),
+    .cpl_valid (cpl_valid),
+    .cpl_ready (cpl_ready),
+    .cpl_data  (cpl_data)
+  );
+
+  nfc_tb_reg_driver u_reg (
+    .clk_reg    (clk_reg),
+    .rst_core_n (rst_core_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Reset synchronizer models
+  // ==========================================================================
+  // A port may still move on the two edges after its reset falls, because the
+  // design synchronizes the assertion too, and must be closed from the third.
+  logic core_sync1 = 1'b0;
+  logic core_sync2 = 1'b0;
+  logic reg_sync1  = 1'b0;
+  logic reg_sync2  = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_sync1 <= rst_core_n;
+    core_sync2 <= core_sync1;
+  end
+
+  always @(posedge clk_reg) begin
+    reg_sync1 <= rst_reg_n;
+    reg_sync2 <= reg_sync1;
+  end
+
+  always @(core_sync2) core_open = core_sync2;
+  always @(reg_sync2) reg_open = reg_sync2;
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  localparam real SETTINGS_WINDOW_NS = 10000.0;
+  localparam real RUN_LIMIT_NS       = 400000.0;
+
+  int  next_row     [NUM_DIES];
+  int  next_block   [NUM_DIES];
+  int  core_resets  = 0;
+  bit  service_busy = 0;
+  real span_ack_ns  = 0.0;
+
+  initial begin
+    for (int d = 0; d < NUM_DIES; d++) begin
+      next_row[d]   = 32'h00100 + 7 * d;
+      next_block[d] = 32'h00800 + 3 * d;
+    end
+  end
+
+  // ==========================================================================
+  // Vector builders
+  // ==========================================================================
+  function automatic int fresh_row(int die);
+    next_row[die] = next_row[die] + 1;
+    return next_row[die];
+  endfunction
+
+  function automatic int fresh_block_row(int die);
+    next_block[die] = next_block[die] + 1;
+    return next_block[die] << 6;
+  endfunction
+
+  function automatic int program_vector(int dies, int per_die);
+    int vector;
+    vector = vector_begin(OP_PROGRAM);
+    for (int k = 0; k < per_die; k++) begin
+      for (int d = 0; d < NUM_DIES; d++) if (dies[d]) vector_page(d, fresh_row(d));
+    end
+    return vector_end();
+  endfunction
+
+  function automatic int read_again(int source);
+    int vector;
+    vector = vector_begin(OP_READ);
+    for (int p = 0; p < vectors[source].count; p++) begin
+      vector_page(pages[vectors[source].first + p].die, pages[vectors[source].first + p].row);
+    end
+    return vector_end();
+  endfunction
+
+  function automatic int read_factory(int dies, int per_die);
+    int vector;
+    vector = vector_begin(OP_READ);
+    for (int k = 0; k < per_die; k++) begin
+      for (int d = 0; d < NUM_DIES; d++) if (dies[d]) vector_page(d, fresh_row(d));
+    end
+    return vector_end();
+  endfunction
+
+  function automatic int erase_vector(int dies, int per_die);
+    int vector;
+    vector = vector_begin(OP_ERASE);
+    for (int k = 0; k < per_die; k++) begin
+      for (int d = 0; d < NUM_DIES; d++) if (dies[d]) vector_page(d, fresh_block_row(d));
+    end
+    return vector_end();
+  endfunction
+
+  function automatic int one_die_vector(int opcode, int die, int count);
+    int vector;
+    vector = vector_begin(opcode);
+    for (int p = 0; p < count; p++) begin
+      if (opcode == OP_ERASE) vector_page(die, fresh_block_row(die));
+      else vector_page(die, fresh_row(die));
+    end
+    return vector_end();
+  endfunction
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+  function automatic bit traffic_idle();
+    foreach (vectors[v]) if (vectors[v].state == V_SENDING || vectors[v].state == V_ACCEPTED) return 0;
+    return submit_queue.size() == 0 && service_queue.size() == 0 && !release_pending && !service_busy;
+  endfunction
+
+  task automatic dump_state();
+    int id;
+    foreach (vectors[v]) begin
+      if (vectors[v].state != V_SENDING && vectors[v].state != V_ACCEPTED) continue;
+      $display("  vector %0d tag %04h slot %0d opcode %0d pages %0d state %0d", v, vectors[v].tag,
+               vectors[v].slot, vectors[v].opcode, vectors[v].count, vectors[v].state);
+      for (int p = 0; p < vectors[v].count; p++) begin
+        id = vectors[v].first + p;
+        if (pages[id].progress == P_FINISHED && pages[id].results == pages[id].sectors) continue;
+        $display("    page %0d die %0d row %05h progress %0d bus %04h codec %04h results %0d requested %04h", p,
+                 pages[id].die, pages[id].row, pages[id].progress, pages[id].bus_sectors, pages[id].codec_sectors,
+                 pages[id].results, pages[id].requested);
+      end
+    end
+    $display("  submit queue %0d, service queue %0d, slots used %0d, cmd_valid %0d cmd_ready %0d cpl_valid %0d",
+             submit_queue.size(), service_queue.size(), slots_used(), cmd_valid, cmd_ready, cpl_valid);
+  endtask
+
+  task automatic wait_idle(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (!traffic_idle()) begin
+      #(100.0);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("traffic did not drain within %0.0f ns", limit_ns));
+        dump_state();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ns(input real delay);
+    #(delay);
+  endtask
+
+  // ==========================================================================
+  // Register access tasks
+  // ==========================================================================
+  // A SLOT_HELD read after settings writes is served only once the core copy
+  // has landed. Phases issued before it may still run with the old rate and
+  // wait, so both are accepted on the bus for a while.
+  task automatic settings_landed(input settings_t old_core);
+    int ignored;
+    rate_changing  = old_core.die_rate ^ reg_settings.die_rate;
+    bus_wait_floor = (old_core.bus_wait < reg_settings.bus_wait) ? old_core.bus_wait : reg_settings.bus_wait;
+    window_end_ns  = 1.0e12;
+    core_settings  = reg_settings;
+    u_reg.read(REG_SLOT_HELD, ignored);
+    window_end_ns  = $realtime + SETTINGS_WINDOW_NS;
+  endtask
+
+  task automatic configure(input int sectors, input int die_rate, input int t_wb, input int busy_timeout, input int bus_wait);
+    settings_t old_core;
+    old_core = core_settings;
+    u_reg.write(REG_CONTROL, (reg_settings.write_protect << 8) | (sectors - 1));
+    u_reg.write(REG_DIE_RATE, die_rate);
+    u_reg.write(REG_T_WB, t_wb);
+    u_reg.write(REG_BUSY_TIMEOUT, busy_timeout);
+    u_reg.write(REG_BUS_WAIT, bus_wait);
+    reg_settings.sectors      = sectors;
+    reg_settings.die_rate     = die_rate;
+    reg_settings.t_wb         = t_wb;
+    reg_settings.busy_timeout = busy_timeout;
+    reg_settings.bus_wait     = bus_wait;
+    settings_landed(old_core);
+    u_reg.expect_read(REG_CONTROL, (reg_settings.write_protect << 8) | (sectors - 1), "CONTROL");
+    u_reg.expect_read(REG_DIE_RATE, die_rate, "DIE_RATE");
+    u_reg.expect_read(REG_T_WB, t_wb, "T_WB");
+    u_reg.expect_read(REG_BUSY_TIMEOUT, busy_timeout, "BUSY_TIMEOUT");
+    u_reg.expect_read(REG_BUS_WAIT, bus_wait, "BUS_WAIT");
+  endtask
+
+  task automatic set_rates(input int die_rate);
+    settings_t old_core;
+    old_core = core_settings;
+    u_reg.write(REG_DIE_RATE, die_rate);
+    reg_settings.die_rate = die_rate;
+    settings_landed(old_core);
+  endtask
+
+  task automatic set_write_protect(input bit protect);
+    settings_t old_core;
+    old_core = core_settings;
+    u_reg.write(REG_CONTROL, (protect << 8) | (reg_settings.sectors - 1));
+    reg_settings.write_protect = protect;
+    settings_landed(old_core);
+    wait_ns(100.0);
+    if (phy_wp_n !== !protect) fail($sformatf("phy_wp_n %0d with CONTROL write protect %0d", phy_wp_n, protect));
+  endtask
+
+  task automatic check_reset_values();
+    u_reg.expect_read(REG_ID, {16'h4E46, 8'h01, 8'(NUM_DIES)}, "ID");
+    u_reg.expect_read(REG_CONTROL, 32'h3, "CONTROL");
+    u_reg.expect_read(REG_DIE_RATE, 32'h0, "DIE_RATE");
+    u_reg.expect_read(REG_T_WB, 96, "T_WB");
+    u_reg.expect_read(REG_BUSY_TIMEOUT, 32'hFF_FFFF, "BUSY_TIMEOUT");
+    u_reg.expect_read(REG_BUS_WAIT, 128, "BUS_WAIT");
+    u_reg.expect_read(REG_STATUS_SELECT, 0, "STATUS_SELECT");
+    u_reg.expect_read(REG_SLOT_HELD, 0, "SLOT_HELD");
+  endtask
+
+  task automatic check_unlisted();
+    u_reg.write(8'h28, 32'hFFFF_FFFF);
+    u_reg.write(REG_ID, 32'h1234_5678);
+    u_reg.write(REG_STATUS_SELECT, 32'hFFFF_FFFF);
+    u_reg.expect_read(8'h28, 0, "unlisted 28");
+    u_reg.expect_read(8'h7C, 0, "unlisted 7C");
+    u_reg.expect_read(REG_SLOT_RELEASE, 0, "SLOT_RELEASE");
+    u_reg.expect_read(REG_ID, {16'h4E46, 8'h01, 8'(NUM_DIES)}, "ID after a write");
+    u_reg.expect_read(REG_STATUS_SELECT, 32'h3FF, "STATUS_SELECT");
+    u_reg.write(REG_STATUS_SELECT, 0);
+  endtask
+
+  task automatic check_statistics();
+    int value;
+    u_reg.read_counters();
+    for (int d = 0; d < NUM_DIES; d++) begin
+      value = u_reg.counter_value[d];
+      if (value[15:0] != expected_ops[d] || value[31:16] != expected_failed[d])
+        fail($sformatf("die %0d: DIE_COUNT_A %0d operations %0d failed, expected %0d and %0d",
+                       d, value[15:0], value[31:16], expected_ops[d], expected_failed[d]));
+      value = u_reg.counter_value[NUM_DIES + d];
+      if (value[15:0] != expected_crc[d] || value[31:16] != expected_timeouts[d])
+        fail($sformatf("die %0d: DIE_COUNT_B %0d CRC errors %0d timeouts, expected %0d and %0d",
+                       d, value[15:0], value[31:16], expected_crc[d], expected_timeouts[d]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Held slots: status bytes, then release
+  // ==========================================================================
+  task automatic read_status_bytes(input int vector, input bit compare);
+    int  value;
+    int  id;
+    int  epoch;
+    bit  crc_flag;
+    bit  timeout_flag;
+    bit  abort_flag;
+    epoch        = core_resets;
+    crc_flag     = 0;
+    timeout_flag = 0;
+    abort_flag   = 0;
+    for (int p = 0; p < vectors[vector].count; p++) begin
+      id = vectors[vector].first + p;
+      u_reg.write(REG_STATUS_SELECT, (p << 4) | vectors[vector].slot);
+      u_reg.read(REG_STATUS_BYTE, value);
+      if (epoch != core_resets) return;
+      value = value & 8'hFF;
+      pages[id].status = value;
+      if (!status_allowed(id, value))
+        fail($sformatf("vector %0d page %0d (die %0d row %05h): status byte %02h, expected %02h",
+                       vector, p, pages[id].die, pages[id].row, value, planned_status(id)));
+      if (compare && value[0] != vectors[vector].bitmap[p])
+        fail($sformatf("vector %0d page %0d: status byte %02h against fail bit %0d", vector, p, value, vectors[vector].bitmap[p]));
+      if (value[0] != (value[1] | value[2] | value[3] | value[5] | value[6]))
+        fail($sformatf("vector %0d page %0d: status byte %02h has an inconsistent fail bit", vector, p, value));
+      if (pages[id].opcode == OP_READ && value[4]) crc_flag = 1;
+      if (value[2]) timeout_flag = 1;
+      if (value[3]) abort_flag = 1;
+    end
+    if (compare && {abort_flag, timeout_flag, crc_flag} != vectors[vector].flags)
+      fail($sformatf("vector %0d: completion flags %03b, status bytes give %03b", vector, vectors[vector].flags,
+                     {abort_flag, timeout_flag, crc_flag}));
+  endtask
+
+  task automatic release_vector(input int vector);
+    int value;
+    int slot;
+    int epoch;
+    int id;
+    epoch = core_resets;
+    slot  = vectors[vector].slot;
+    u_reg.read(REG_SLOT_HELD, value);
+    if (epoch != core_resets) return;
+    if (!value[slot]) fail($sformatf("vector %0d: SLOT_HELD %04h does not hold slot %0d", vector, value & 16'hFFFF, slot));
+    while (!release_permitted() || release_pending) @(posedge clk_core);
+    release_pending = 1;
+    release_slot    = slot;
+    note_release();
+    u_reg.write(REG_SLOT_RELEASE, slot);
+    u_reg.read(REG_SLOT_HELD, value);
+    if (epoch != core_resets) begin
+      release_pending = 0;
+      release_slot    = -1;
+      return;
+    end
+    if (value[slot] && slot_vector[slot] == vector)
+      fail($sformatf("SLOT_HELD %04h still holds slot %0d after its SLOT_RELEASE", value & 16'hFFFF, slot));
+    if (slot_vector[slot] == vector) slot_vector[slot] = -1;
+    release_pending = 0;
+    release_slot    = -1;
+    for (int p = 0; p < vectors[vector].count; p++) begin
+      id = vectors[vector].first + p;
+      expected_ops[pages[id].die]++;
+      if (pages[id].status >= 0) begin
+        if (pages[id].status[0]) expected_failed[pages[id].die]++;
+        if (pages[id].status[4]) expected_crc[pages[id].die]++;
+        if (pages[id].status[2]) expected_timeouts[pages[id].die]++;
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      while (service_queue.size() == 0) @(posedge clk_reg);
+      service_busy = 1;
+      read_status_bytes(service_queue[0], 1);
+      release_vector(service_queue[0]);
+      if (service_queue.size() > 0) void'(service_queue.pop_front());
+      service_busy = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_chan_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    #(43.0);
+    rst_reg_n  = 1'b1;
+    #(9.0);
+    rst_core_n = 1'b1;
+
+    // the channel clock only runs once another reset is released, and the
+    // channel reset must then stay low for 16 fast cycles
+    #(24.0);
+    rst_chan_n = 1'b1;
+    #(60.0);
+    checks_on  = 1;
+  endtask
+
+  // A header not yet taken is offered again from the first cycle after the
+  // reset; everything the core had taken is gone.
+  task automatic forget_core();
+    for (int v = vectors.size() - 1; v >= 0; v--) begin
+      if (vectors[v].state == V_SENDING) begin
+        vectors[v].state = V_NEW;
+        submit_queue.push_front(v);
+      end
+    end
+    foreach (vectors[v]) if (vectors[v].state == V_ACCEPTED) vectors[v].state = V_LOST;
+    for (int s = 0; s < SLOTS; s++) slot_vector[s] = -1;
+    accepted_order.delete();
+    service_queue.delete();
+    header_offered    = 0;
+    releases_in_offer = 0;
+    clear_statistics();
+    core_settings     = reg_settings;
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(posedge clk_core);
+    #(core_period * 0.37);
+    rst_core_n       = 1'b0;
+    lenient_until_ps = now_ps() + longint'(cycles * core_period * 1000.0) + 2_000_000;
+    note("rst_core_n asserted");
+    repeat (cycles) @(posedge clk_core);
+    #(core_period * 0.41);
+    core_resets++;
+    forget_core();
+    host_restart = 1;
+    rst_core_n   = 1'b1;
+    note("rst_core_n released");
+  endtask
+
+  function automatic void mark_reset_hit();
+    foreach (vectors[v]) if (vectors[v].state == V_SENDING || vectors[v].state == V_ACCEPTED) vectors[v].reset_hit = 1;
+  endfunction
+
+  task automatic chan_reset(input int cycles);
+    if (phy_rate) begin
+      @(posedge clk_phy_slow);
+      #(1.13);
+    end else begin
+      @(posedge clk_phy_fast);
+      #(0.43);
+    end
+    mark_reset_hit();
+    rst_chan_n       = 1'b0;
+    lenient_until_ps = now_ps() + 2_000_000;
+    if (phy_rate) note("rst_chan_n asserted at the compatibility rate");
+    else note("rst_chan_n asserted at the full rate");
+    for (int c = 0; c < cycles; c++) begin
+      if (phy_rate) @(posedge clk_phy_slow);
+      else @(posedge clk_phy_fast);
+    end
+    #(phy_rate ? 1.21 : 0.39);
+    mark_reset_hit();
+    rst_chan_n       = 1'b1;
+    lenient_until_ps = now_ps() + 2_000_000;
+    note("rst_chan_n released");
+  endtask
+
+  task automatic reg_reset(input int cycles);
+    @(posedge clk_reg);
+    #(3.7);
+    rst_reg_n = 1'b0;
+    note("rst_reg_n asserted");
+    repeat (cycles) @(posedge clk_reg);
+    #(4.1);
+    rst_reg_n    = 1'b1;
+    reg_settings = reset_settings();
+    note("rst_reg_n released");
+  endtask
+
+  // ==========================================================================
+  // Bus conditions for timing resets
+  // ==========================================================================
+  localparam int AT_TPROG_DATA_IN    = 0;
+  localparam int AT_ERASE_DATA_OUT   = 1;
+  localparam int AT_COMPAT_PHASE     = 2;
+  localparam int AT_PROGRAM_FILL     = 3;
+  localparam int AT_COMPAT_DATA_OUT  = 4;
+  localparam int AT_DATA_OUT         = 5;
+
+  function automatic bit die_busy_with(int opcode);
+    for (int d = 0; d < NUM_DIES; d++) begin
+      if (u_nand.busy[d] && u_nand.op_page[d] >= 0 && pages[u_nand.op_page[d]].opcode == opcode) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit data_phase_mid(int mode);
+    for (int d = 0; d < NUM_DIES; d++) begin
+      if (u_nand.mode[d] == mode && u_nand.word_index[d] > 60 && u_nand.word_index[d] < 400) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_streams_offered(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (!(cpl_valid && ldpc_rd_valid && ldpc_wr_req_valid) && $realtime - start < limit_ns) @(negedge clk_core);
+    if (!(cpl_valid && ldpc_rd_valid && ldpc_wr_req_valid))
+      fail("the design never offered a completion, a read word and a program request together");
+  endtask
+
+  task automatic wait_condition(input int which, input real limit_ns, input string what);
+    real start;
+    bit  seen;
+    start = $realtime;
+    seen  = 0;
+    while (!seen && $realtime - start < limit_ns) begin
+      @(negedge clk_phy_fast);
+      case (which)
+        AT_TPROG_DATA_IN:   seen = die_busy_with(OP_PROGRAM) && data_phase_mid(NAND_DATA_IN);
+        AT_ERASE_DATA_OUT:  seen = die_busy_with(OP_ERASE) && data_phase_mid(NAND_DATA_OUT);
+        AT_COMPAT_PHASE:    seen = phy_rate && phy_ce_n != '1;
+        AT_PROGRAM_FILL:    seen = u_codec.fill_index > 20 && u_codec.fill_index < 100;
+        AT_COMPAT_DATA_OUT: seen = phy_rate && phy_ce_n != '1 && data_phase_mid(NAND_DATA_OUT);
+        AT_DATA_OUT:        seen = data_phase_mid(NAND_DATA_OUT);
+        default: seen = 1;
+      endcase
+    end
+    if (!seen) fail($sformatf("the bus never reached the state for %s", what));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  task automatic wait_accepted(input int vector);
+    while (vectors[vector].state == V_NEW || vectors[vector].state == V_SENDING) @(posedge clk_core);
+  endtask
+
+  task automatic test_workload();
+    int program_a;
+    configure(2, 16'h0000, 96, 24'hFF_FFFF, 128);
+    measure_fill = 1;
+
+    note("workload: full-rate programs and reads on every die");
+    program_a = program_vector(16'hFFFF, 1);
+    void'(read_factory(16'hFFFF, 1));
+    void'(program_vector(16'hFFFF, 1));
+    void'(read_again(program_a));
+    wait_idle(200000.0);
+    measure_fill = 0;
+    check_statistics();
+  endtask
+
+  task automatic test_compat();
+    int program_a;
+    configure(2, 16'h5A5A, 96, 24'hFF_FFFF, 64);
+    note("compat: dies 1 3 4 6 9 11 12 14 at compatibility rate, the rest at full rate");
+    program_a = program_vector(16'hFFFF, 1);
+    void'(read_again(program_a));
+    void'(erase_vector(16'h0F0F, 1));
+    wait_idle(200000.0);
+
+    configure(1, 16'hFFFF, 96, 24'hFF_FFFF, 64);
+    note("compat: every die at compatibility rate");
+    program_a = program_vector(16'h000F, 1);
+    void'(read_again(program_a));
+    wait_idle(100000.0);
+    check_statistics();
+  endtask
+
+  task automatic test_rate_switch();
+    int program_a;
+    int program_b;
+    int program_c;
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 64);
+    note("rate switch: full rate traffic");
+    program_a = program_vector(16'h00FF, 1);
+    void'(read_factory(16'hFF00, 1));
+    wait_ns(4000.0);
+
+    note("rate switch: every die to compatibility rate with traffic queued");
+    set_rates(16'hFFFF);
+    program_b = program_vector(16'hFF00, 1);
+    void'(read_again(program_a));
+    wait_ns(6000.0);
+
+    note("rate switch: back to full rate");
+    set_rates(16'h0000);
+    program_c = program_vector(16'h0F0F, 1);
+    void'(read_again(program_b));
+    void'(read_again(program_c));
+    wait_idle(200000.0);
+    check_statistics();
+  endtask
+
+  task automatic test_reset_core();
+    int program_a;
+    int program_b;
+    int value;
+    configure(2, 16'h00F0, 120, 24'hFF_FFFF, 160);
+    note("core reset: during a compatibility-rate phase");
+    program_a = program_vector(16'hFFFF, 1);
+    void'(read_factory(16'hFFFF, 1));
+    wait_condition(AT_COMPAT_PHASE, 60000.0, "a compatibility-rate phase");
+
+    // core value reads in flight and waiting when the reset falls; no slot
+    // is held before or after it
+    fork
+      begin
+        u_reg.read(REG_SLOT_HELD, value);
+        if (value != 0) fail($sformatf("SLOT_HELD %08h around a core reset", value));
+        u_reg.read(REG_SLOT_HELD, value);
+        if (value != 0) fail($sformatf("SLOT_HELD %08h after a core reset", value));
+      end
+    join_none
+    void'(read_factory(16'h00FF, 1));
+    wait_ns(14.0);
+    core_reset(40);
+    wait_idle(100000.0);
+    check_statistics();
+
+    note("core reset: during a program fill");
+    program_b = program_vector(16'hFFFF, 1);
+    wait_condition(AT_PROGRAM_FILL, 60000.0, "a program fill");
+    void'(read_again(program_b));
+    core_reset(6);
+    program_a = program_vector(16'h0FF0, 1);
+    void'(read_again(program_a));
+    wait_idle(100000.0);
+    check_statistics();
+
+    note("core reset: with a completion, a read word and a program request waiting");
+    hold_cpl = 1;
+    void'(read_factory(16'h000F, 1));
+    while (!cpl_valid) @(negedge clk_core);
+    hold_codec = 1;
+    void'(read_factory(16'h00F0, 1));
+    void'(program_vector(16'h0F00, 1));
+    wait_streams_offered(60000.0);
+    core_reset(6);
+    hold_cpl   = 0;
+    hold_codec = 0;
+    wait_idle(100000.0);
+
+    note("core reset: inside the page beats of a vector");
+    void'(vector_begin(OP_READ));
+    for (int p = 0; p < 64; p++) vector_page(p % NUM_DIES, fresh_row(p % NUM_DIES));
+    void'(vector_end());
+    void'(read_factory(16'h0F0F, 1));
+    while (u_host.beat < 9) @(posedge clk_core);
+    core_reset(5);
+    wait_idle(100000.0);
+    check_statistics();
+  endtask
+
+  task automatic test_reset_chan();
+    int program_a;
+    int program_b;
+    configure(2, 16'h0003, 96, 24'hFF_FFFF, 64);
+    phy_latency = 12;
+
+    note("channel reset: during tPROG and a data-in phase");
+    program_a = program_vector(16'h00FF, 1);
+    void'(read_factory(16'hFF00, 1));
+    program_b = program_vector(16'hFF00, 1);
+    wait_condition(AT_TPROG_DATA_IN, 80000.0, "tPROG with a data-in phase");
+    chan_reset(6);
+    wait_ns(3000.0);
+
+    note("channel reset: during an erase and a data-out phase");
+    void'(read_again(program_a));
+    void'(erase_vector(16'hF0F0, 1));
+    void'(read_again(program_b));
+    wait_condition(AT_ERASE_DATA_OUT, 80000.0, "an erase with a data-out phase");
+    chan_reset(5);
+    wait_idle(150000.0);
+
+    note("channel reset: during a program fill");
+    void'(program_vector(16'hF000, 1));
+    wait_condition(AT_PROGRAM_FILL, 60000.0, "a program fill");
+    chan_reset(5);
+    wait_idle(60000.0);
+
+    note("channel reset: at compatibility rate");
+    program_a = program_vector(16'h000F, 1);
+    void'(read_factory(16'h000F, 1));
+    wait_condition(AT_COMPAT_DATA_OUT, 80000.0, "a compatibility-rate data-out phase");
+    chan_reset(4);
+    wait_idle(100000.0);
+
+    note("channel reset: four resets in data-out phases of mixed-rate traffic");
+    program_a = program_vector(16'h5555, 1);
+    void'(read_factory(16'hAAAA, 1));
+    void'(erase_vector(16'h0F0F, 1));
+    void'(read_again(program_a));
+    for (int k = 0; k < 4; k++) begin
+      wait_ns(real'(random_below(3000)));
+      wait_condition(AT_DATA_OUT, 40000.0, "a data-out phase");
+      chan_reset(4 + k);
+    end
+    wait_idle(100000.0);
+
+    note("channel reset: strict traffic afterwards");
+    program_a = program_vector(16'h0F0F, 1);
+    void'(read_again(program_a));
+    wait_idle(100000.0);
+    check_statistics();
+  endtask
+
+  task automatic test_reset_reg();
+    int  program_a;
+    int  value;
+    real released;
+    configure(2, 16'h0F00, 96, 24'hFF_FFFF, 150);
+    note("register reset: dies 8 to 11 at compatibility rate, two sectors, BUS_WAIT 150");
+    program_a = program_vector(16'h0F0F, 1);
+    void'(read_factory(16'h00F0, 1));
+    void'(read_again(program_a));
+    wait_ns(5000.0);
+
+    // a core read in flight when the reset falls is served after it
+    span_ack_ns = 0.0;
+    fork
+      begin
+        u_reg.read(REG_DIE_COUNT_A, value);
+        span_ack_ns = $realtime;
+      end
+    join_none
+    wait_ns(12.0);
+    reg_reset(5);
+    released = $realtime;
+    u_reg.expect_read(REG_DIE_RATE, 0, "DIE_RATE after its reset");
+    u_reg.expect_read(REG_CONTROL, 3, "CONTROL after its reset");
+    u_reg.expect_read(REG_BUS_WAIT, 128, "BUS_WAIT after its reset");
+    if (span_ack_ns < released) fail("the register access that met the reset was acknowledged inside it");
+    void'(program_vector(16'h0F0F, 1));
+
+    // a master that gives up its access in the reset
+    u_reg.drop_in_reset = 1;
+    fork
+      u_reg.read(REG_DIE_COUNT_B, value);
+    join_none
+    wait_ns(31.0);
+    reg_reset(4);
+    u_reg.drop_in_reset = 0;
+    u_reg.expect_read(REG_ID, {16'h4E46, 8'h01, 8'(NUM_DIES)}, "ID after a register reset");
+    wait_idle(150000.0);
+    check_statistics();
+
+    note("register reset: settings written again");
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 64);
+    program_a = program_vector(16'h00FF, 1);
+    void'(read_again(program_a));
+    wait_idle(100000.0);
+    check_statistics();
+  endtask
+
+  task automatic test_errors();
+    int     program_a;
+    int     crc_vector;
+    int     stuck_vector;
+    int     id;
+    longint waited;
+    longint start_cycle;
+    configure(2, 16'h0000, 96, 6000, 64);
+    note("errors: program fail, erase fail, CRC error, decode failure");
+
+    // program fail on die 1, erase fail on die 2
+    plan_program_fail[row_key(1, next_row[1] + 1)] = 1;
+    program_a = program_vector(16'h00FF, 1);
+    plan_erase_fail[row_key(2, (next_block[2] + 1) << 6)] = 1;
+    void'(erase_vector(16'h0006, 1));
+
+    // a CRC error alone passes; with a decode failure the page fails
+    plan_flip[sector_key(3, next_row[3] + 1, 1)] = 100 * 16 + 5;
+    crc_vector = read_factory(16'h0018, 1);
+    wait_idle(60000.0);
+    read_status_bytes(crc_vector, 0);
+    plan_flip[sector_key(5, next_row[5] + 1, 0)] = 513 * 16 + 15;
+    plan_decode_fail[sector_key(5, next_row[5] + 1, 0)] = 1;
+    plan_flip[sector_key(6, next_row[6] + 1, 1)] = 7 * 16 + 0;
+    plan_decode_fail[sector_key(6, next_row[6] + 1, 0)] = 1;
+    plan_decode_fail[sector_key(4, next_row[4] + 1, 1)] = 1;
+    void'(read_factory(16'h00F0, 1));
+    void'(read_again(program_a));
+
+    // reserved opcode
+    void'(vector_begin(OP_INVALID));
+    for (int p = 0; p < 5; p++) vector_page(p, fresh_row(p));
+    void'(vector_end());
+    wait_idle(100000.0);
+
+    note("errors: busy timeout on a die that never becomes ready");
+    stuck_die    = 7;
+    stuck_row    = next_row[7] + 1;
+    stuck_vector = program_vector(16'h0080, 1);
+    wait_idle(30000.0);
+    id     = vectors[stuck_vector].first;
+    waited = vectors[stuck_vector].cpl_cycle - pages[id].confirm_cycle;
+    if (waited < 6000 || waited > 6000 + 6000 / 16 + 18 + 80)
+      fail($sformatf("busy timeout after %0d core cycles for BUSY_TIMEOUT 6000", waited));
+    note($sformatf("busy timeout: completion %0d core cycles after the confirm", waited));
+
+    // the stuck die's next page waits to start and times out too
+    stuck_after  = 1;
+    start_cycle  = core_cycle;
+    stuck_vector = read_factory(16'h0180, 1);
+    wait_idle(30000.0);
+    waited = vectors[stuck_vector].cpl_cycle - start_cycle;
+    if (waited < 6000 || waited > 6000 + 6000 / 16 + 18 + 200)
+      fail($sformatf("busy timeout of a waiting page after %0d core cycles for BUSY_TIMEOUT 6000", waited));
+
+    note("errors: write protect");
+    set_write_protect(1);
+    for (int d = 8; d < 12; d++) plan_program_fail[row_key(d, next_row[d] + 1)] = 1;
+    plan_erase_fail[row_key(12, (next_block[12] + 1) << 6)] = 1;
+    void'(program_vector(16'h0F00, 1));
+    void'(erase_vector(16'h1000, 1));
+    wait_idle(60000.0);
+    set_write_protect(0);
+    check_statistics();
+  endtask
+
+  task automatic test_full_slots();
+    int queue_vector;
+    int spread;
+    int id;
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 32);
+    note("full slots: 18 pages on die 0, then work for other dies");
+    queue_vector = one_die_vector(OP_READ, 0, 18);
+    spread       = read_factory(16'h01FE, 1);
+    wait_ns(8000.0);
+    for (int p = 0; p < vectors[spread].count; p++) begin
+      id = vectors[spread].first + p;
+      if (pages[id].progress < P_FINISHED)
+        fail($sformatf("die %0d not served while die 0 has a full queue", pages[id].die));
+    end
+    if (pages[vectors[queue_vector].first + 17].progress != P_QUEUED) fail("die 0 finished early; its queue was never full");
+
+    note("full slots: every slot taken with work on die 0");
+    for (int v = 0; v < 14; v++) void'(one_die_vector(OP_READ, 0, 1));
+    void'(read_factory(16'h0200, 1));
+    wait_ns(2000.0);
+    if (slots_used() != SLOTS) fail($sformatf("%0d slots in use, expected all %0d", slots_used(), SLOTS));
+    if (cmd_ready) fail("cmd_ready high with every slot in use");
+    wait_idle(200000.0);
+    check_statistics();
+  endtask
+
+  task automatic test_backpressure();
+    int program_a;
+    int program_b;
+    int reads;
+    int value;
+    configure(2, 16'h0000, 96, 24'hFF_FFFF, 48);
+    stall_percent     = 35;
+    stray_percent     = 6;
+    late_fill_percent = 15;
+    result_delay_max  = 400;
+    silent_percent    = 20;
+    phy_latency       = 6;
+
+    note("back-pressure on every stream");
+    program_a = program_vector(16'hFFFF, 1);
+    program_b = program_vector(16'hFFFF, 1);
+    plan_decode_fail[sector_key(9, pages[vectors[program_a].first + 9].row, 1)] = 1;
+    reads = read_again(program_a);
+    rd_hold_vector = reads;
+    rd_hold_ns     = 4000.0;
+    void'(read_again(program_b));
+    void'(erase_vector(16'hF000, 1));
+    fork
+      for (int k = 0; k < 40; k++) u_reg.read(REG_DIE_COUNT_A + 4 * (k % NUM_DIES), value);
+    join_none
+    wait_idle(250000.0);
+    stall_percent     = 0;
+    stray_percent     = 0;
+    late_fill_percent = 0;
+    silent_percent    = 0;
+    check_statistics();
+  endtask
+
+  task automatic test_order();
+    int held;
+    int busy_vector;
+    int single;
+    int vector;
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 32);
+    result_delay_max = 1;
+
+    note("order: a failed vector held while later vectors complete");
+    plan_decode_fail[sector_key(2, next_row[2] + 1, 0)] = 1;
+    held = read_factory(16'h00FF, 1);
+    vectors[held].hold = 1;
+    void'(program_vector(16'hFF00, 1));
+    void'(read_factory(16'hFFFF, 1));
+    void'(erase_vector(16'hFFFF, 1));
+    wait_idle(100000.0);
+    if (!vectors[held].failed) fail("the held vector did not fail");
+    read_status_bytes(held, 1);
+    release_vector(held);
+
+    note("order: 64 invalid pages taken back to back and completed back to back");
+    strict_intake = 1;
+    void'(vector_begin(OP_INVALID));
+    for (int p = 0; p < 64; p++) vector_page(p % NUM_DIES, fresh_row(p % NUM_DIES));
+    vector = vector_end();
+    wait_accepted(vector);
+    wait_ns(50.0);
+    strict_intake = 0;
+    void'(read_factory(16'hFFFF, 2));
+    wait_idle(100000.0);
+
+    note("order: stray decode result and a release of a slot that is not held");
+    u_codec.stray_result();
+    busy_vector = program_vector(16'hFFFF, 1);
+    wait_accepted(busy_vector);
+    u_reg.write(REG_SLOT_RELEASE, vectors[busy_vector].slot);
+    u_reg.write(REG_SLOT_RELEASE, SLOTS - 1);
+    void'(read_factory(16'h0003, 1));
+    wait_idle(100000.0);
+
+    note("order: completion latency from the last decode result");
+    check_latency = 1;
+    single = read_factory(16'h0010, 1);
+    wait_idle(20000.0);
+    check_latency = 0;
+    $display("FIGURE cpl_latency_cycles %0d", latency_seen);
+
+    note("order: status bytes of a released slot");
+    single = read_factory(16'h0003, 1);
+    wait_idle(20000.0);
+    read_status_bytes(single, 0);
+    check_statistics();
+  endtask
+
+  task automatic test_collisions();
+    int vector;
+    int die;
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 32);
+    tbers_ns       = 800.0;
+    tr_ns          = 600.0;
+    silent_percent = 15;
+    twb_model_full = 1;
+
+    note("collisions: queue banks 0 and 1 shared by eight dies");
+    for (int v = 0; v < 8; v++) begin
+      vector = vector_begin((v % 3 == 2) ? OP_READ : OP_ERASE);
+      for (int k = 0; k < 16; k++) begin
+        die = (k % 8 < 4) ? 4 * (k % 4) : 4 * (k % 4) + 1;
+        if (vectors[vector].opcode == OP_ERASE) vector_page(die, fresh_block_row(die));
+        else vector_page(die, fresh_row(die));
+      end
+      void'(vector_end());
+    end
+    wait_idle(200000.0);
+    silent_percent = 0;
+    check_statistics();
+  endtask
+
+  task automatic summary();
+    int done;
+    int failed;
+    int lost;
+    int sectors;
+    int aborted;
+    done    = 0;
+    failed  = 0;
+    lost    = 0;
+    sectors = 0;
+    aborted = 0;
+    foreach (vectors[v]) begin
+      if (vectors[v].state == V_DONE) done++;
+      if (vectors[v].failed) failed++;
+      if (vectors[v].state == V_LOST) lost++;
+    end
+    foreach (pages[p]) begin
+      for (int k = 0; k < 16; k++) sectors += pages[p].codec_sectors[k];
+      if (pages[p].status == 8'h89) aborted++;
+    end
+    note($sformatf("%0d vectors completed (%0d with failed pages), %0d lost to a core reset, %0d pages aborted, %0d read sectors checked",
+                   done, failed, lost, aborted, sectors));
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  // Each test runs in a process of its own, which keeps the simulator's code
+  // for any one process small enough to compile quickly.
+  bit test_start = 0;
+  bit test_done  = 0;
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    random_seed(seed);
+    init_tables();
+
+    power_up();
+    check_reset_values();
+    check_unlisted();
+    test_start = 1;
+    wait (test_done);
+    wait_idle(50000.0);
+
+    if (test_name == "workload") begin
+      if (fill_span > 0) $display("FIGURE bus_fill_pct %0.2f", 100.0 * real'(fill_words) / real'(fill_span));
+      else fail("no data phase was measured");
+    end
+    summary();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  end
+
+  initial begin
+    wait (test_start);
+    case (test_name)
+      "workload", "compat", "rate_switch", "reset_core", "reset_chan", "reset_reg",
+      "errors", "full_slots", "backpressure", "order", "collisions": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_done = 1;
+      end
+    endcase
+  end
+
+  initial begin wait (test_start); if (test_name == "workload")     begin test_workload();     test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "compat")       begin test_compat();       test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "rate_switch")  begin test_rate_switch();  test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "reset_core")   begin test_reset_core();   test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "reset_chan")   begin test_reset_chan();   test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "reset_reg")    begin test_reset_reg();    test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "errors")       begin test_errors();       test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "full_slots")   begin test_full_slots();   test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "backpressure") begin test_backpressure(); test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "order")        begin test_order();        test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "collisions")   begin test_collisions();   test_done = 1; end end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  initial begin
+    #(RUN_LIMIT_NS);
+    fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, RUN_LIMIT_NS));
+    dump_state();
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
