@@ -44,7 +44,8 @@ set_output_delay {*}$core -min 40  $stream_outputs
 # ----------------------------------------------------------------------------
 # clk_chan: PHY parallel interface
 # ----------------------------------------------------------------------------
-set phy_budget [dict get {full_rate 440 compat_rate 1050} $timing_mode]
+set phy_budget     [dict get {full_rate 440 compat_rate 1050} $timing_mode]
+set channel_period [dict get {full_rate 1250 compat_rate 3000} $timing_mode]
 
 set channel [at_mean_arrival clk_chan]
 set phy_inputs  [get_ports -filter "direction == input && name !~ phy_rb_n*" phy_*]
@@ -80,7 +81,7 @@ set_output_delay {*}$core -min 0           $core_chains
 
 # The period of a generated clock reads 0 until timing is updated, so the
 # channel share comes from the mode.
-set channel_share [expr {0.4 * [dict get {full_rate 1250 compat_rate 3000} $timing_mode]}]
+set channel_share [expr {0.4 * $channel_period}]
 set_input_delay  {*}$channel -max $channel_share [get_ports {scan_in[6]}]
 set_input_delay  {*}$channel -min 0              [get_ports {scan_in[6]}]
 set_output_delay {*}$channel -max $channel_share [get_ports {scan_out[6]}]

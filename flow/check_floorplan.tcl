@@ -246,21 +246,43 @@ foreach {pattern edge low high} $rules {
 # ============================================================================
 set expected {core core core core core core chan reg}
 set chained [dict create]
-for {set index 0} {$index < 8} {incr index} {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-    set flops {}
-    while {$net ne "NULL" && $net ne $out_net && [llength $flops] < 100000} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+
+# The next scan flop or the scan-out port behind a net, looking through the
+# buffers that repair puts on ports and long nets.
+proc scan_successor {net out_port} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            if {$out_port in [$net getBTerms]} { return out }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    set output [$inst findITerm Y]
+                    if {[$output getNet] ne "NULL"} { lappend further [$output getNet] }
+                }
+            }
         }
+        set nets $further
+    }
+    return ""
+}
+
+for {set index 0} {$index < 8} {incr index} {
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    set closed 0
+    while {$net ne "NULL" && [llength $flops] < 100000} {
+        set next [scan_successor $net $out_port]
+        if {$next eq "out"} { set closed [expr {[llength $flops] > 0}]; break }
         if {$next eq ""} break
         lappend flops $next
         set net [[$next findITerm QN] getNet]
     }
     set domains [lsort -unique [lmap flop $flops {clock_domain [$flop findITerm CLK]}]]
-    set closed [expr {$net eq $out_net && [llength $flops] > 0}]
     set ends_clean [expr {$closed && ![first_stage [lindex $flops end]]}]
     foreach flop $flops { dict incr chained [$flop getName] }
     report [expr {$closed && $domains eq [lindex $expected $index] && $ends_clean}] \

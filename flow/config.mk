@@ -33,7 +33,8 @@ export CORNER           = WC
 export ADDER_MAP_FILE   =
 export SYNTH_ARGS       = -noabc
 
+# The stock script already renames every flop after its RTL register
+# (rename -wire ahead of dfflibmap) and splits buses after ABC.
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_REPEATABLE_BUILD = 1
-export NUM_CORES              = 8

@@ -96,11 +96,11 @@ dplace:    $(FLOW_DIR)/5_dplace.odb
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# Floorplan and scan targets on a placed database (PLACED selects which).
-PLACED ?= $(FLOW_DIR)/3_place.odb
+# Floorplan and scan targets on a placed database (FLOW_CHECKED selects which).
+FLOW_CHECKED ?= $(FLOW_DIR)/5_dplace.odb
 
-flow-check: $(PLACED)
-	PLACED=$(PLACED) $(FLOW_OPENROAD) flow/check_floorplan.tcl
+flow-check: $(FLOW_CHECKED)
+	PLACED=$(FLOW_CHECKED) $(FLOW_OPENROAD) flow/check_floorplan.tcl
 
 # Picture of the placed block, for the README
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/5_dplace.odb flow/layout_image.tcl

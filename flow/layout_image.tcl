@@ -3,4 +3,6 @@
 # ============================================================================
 
 read_db $::env(PLACED)
-save_image -resolution 0.08 $::env(IMAGE)
+
+# Supply straps would hide the cells and macros.
+save_image -resolution 0.08 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(IMAGE)
