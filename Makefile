@@ -13,7 +13,7 @@ STDCELL_MODELS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7s
 
 .PHONY: help
 help:
-	@echo "targets: lint bench model ci signoff-ci early synth floorplan place repair dplace cts route finish views signoff"
+	@echo "targets: lint bench model ci signoff-ci early synth floorplan place repair dplace cts route finish eco views signoff"
 
 # ----------------------------------------------------------------------------
 # RTL lint
@@ -33,6 +33,7 @@ lint:
 # Physical flow
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+include tests/tests.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

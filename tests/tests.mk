@@ -1,0 +1,77 @@
+# ============================================================================
+# tests.mk : project checks beside the sign-off command
+# ============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_DIR       ?= build/flow
+THREADS        ?= 8
+TESTS_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+TESTS_OPENROAD  = PLATFORM_DIR=$(TESTS_PLATFORM) openroad -exit -no_init -threads $(THREADS)
+TESTS_DIR       = build/tests
+
+# Inputs, each a file that the flow writes
+NETLIST        ?= $(FLOW_DIR)/1_synth.v
+SYNTH_NETLIST  ?= $(FLOW_DIR)/1_synth.v
+SCAN_DB        ?= $(FLOW_DIR)/5_dplace.odb
+FINAL_DB       ?= $(FLOW_DIR)/final.odb
+CLOCK_DB       ?= $(FINAL_DB)
+SLVT_DB        ?= $(FINAL_DB)
+
+.PHONY: own-checks switch-sim xprop-sim scan-sim clock-tree slvt-share ready-busy
+
+own-checks: switch-sim xprop-sim scan-sim clock-tree slvt-share ready-busy
+
+# ----------------------------------------------------------------------------
+# Simulations
+# ----------------------------------------------------------------------------
+# Live rate switch on the RTL, then on NETLIST
+switch-sim:
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tests/switch/run_switch.sh rtl
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) tests/switch/run_switch.sh netlist $(NETLIST)
+
+xprop-sim:
+	FLOW_HOME=$(FLOW_HOME) tests/xprop/run_xprop.sh
+
+scan-sim:
+	FLOW_HOME=$(FLOW_HOME) tests/scan/run_scan.sh $(SCAN_DB)
+
+# ----------------------------------------------------------------------------
+# Database figures
+# ----------------------------------------------------------------------------
+# One session per corner and mode. Every session runs before the verdict,
+# so that all figures are printed.
+clock-tree:
+	@test -f $(CLOCK_DB) || { echo "clock-tree: $(CLOCK_DB) not found"; exit 1; }
+	@mkdir -p $(TESTS_DIR)/clock
+	status=0; \
+	for corner in SS FF; do \
+	    for mode in full_rate compat_rate; do \
+	        log=$(TESTS_DIR)/clock/$${mode}_$$corner.log; \
+	        DATABASE=$(CLOCK_DB) CORNER=$$corner TIMING_MODE=$$mode \
+	            $(TESTS_OPENROAD) tests/clock/clock_tree.tcl > $$log 2>&1 || status=1; \
+	        if grep -q "^$$mode at $$corner, parasitics" $$log; then \
+	            sed -n "/^$$mode at $$corner, parasitics/,\$$p" $$log; \
+	        else \
+	            tail -5 $$log; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
+
+slvt-share:
+	@mkdir -p $(TESTS_DIR)
+	DATABASE=$(SLVT_DB) $(TESTS_OPENROAD) tests/slvt/slvt_share.tcl > $(TESTS_DIR)/slvt_share.log 2>&1 \
+	    || { grep -v "^\[" $(TESTS_DIR)/slvt_share.log | tail -5; exit 1; }
+	grep -E "^(SLVT|utilization) " $(TESTS_DIR)/slvt_share.log
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+ready-busy:
+	@mkdir -p $(TESTS_DIR)/ready_busy
+	for mode in full_rate compat_rate scan_shift; do \
+	    TIMING_MODE=$$mode NETLIST=$(SYNTH_NETLIST) READY_BUSY_WORK=$(TESTS_DIR)/ready_busy \
+	        $(TESTS_OPENROAD) tests/ready_busy/ready_busy.tcl > $(TESTS_DIR)/ready_busy/$$mode.log 2>&1 \
+	        || { grep -v "^\[" $(TESTS_DIR)/ready_busy/$$mode.log | tail -20; exit 1; }; \
+	    tail -1 $(TESTS_DIR)/ready_busy/$$mode.log; \
+	done
