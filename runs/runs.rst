@@ -1,0 +1,14 @@
+=============
+Run table
+=============
+
+Every flow run that decided something is listed below, newest last. Slack is
+the worst of the two functional modes at SS unless the record says otherwise.
+Hold is at the corner named. A dash marks a figure that the stage reached does
+not give.
+
+=====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================
+Run    Commit   Stage reached     WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC    Core area um2   Record
+=====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================
+r01    cafca43  detailed place    -5.8      -10.6      36.0 (SS)   \-        \-     17,657 (58.2%)  r01_first_placement.rst
+=====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================
