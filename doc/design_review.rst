@@ -10,14 +10,17 @@ design work began. Each finding was shown with a concrete failing case, worked
 through the plan step by step, and the plan was then fixed. Findings R1 to R16
 cover ordinary operation, limits, errors, mode changes and the budgets. A
 second review of the reset and rate switch handling gave cases C1 to C5, whose
-fixes are part of the design as built and revise the fixes of R10 and R14.
+fixes are part of the design as built and revise the fixes of R10 and R14. The
+Murphi models of the specification, section 11.1, then gave failing cases M1
+to M7 against the ordering rules as first written. Their fixes are also part
+of the design as built, in the form given below.
 
 
 2 Findings
 ==========
 
-Each finding is listed below with its failing case, severity, fix and the test
-or run that covers it.
+Each finding is listed below with its severity, failing case, fix and the test
+or run that covers it. A bench run is named by its ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,7 @@ or run that covers it.
      - Intake only fills the scatter list. A dispatcher moves pages into the
        die queues in per-die submission order, and a full queue holds back
        only its own die.
-     - Bench single die and workload runs
+     - ``+test=full_slots``, ``+test=workload``
    * - R2
      - high
      - The last sector of a read waited with ``ldpc_rd_ready`` low, the
@@ -46,14 +49,14 @@ or run that covers it.
        overwritten before they were read.
      - A read vector completes only after all its decode results. A vector
        with a failed page holds its slot until ``SLOT_RELEASE``.
-     - Bench read back-pressure run
+     - ``+test=backpressure``, ``+test=order``
    * - R3
      - medium
      - A push for die 4 and a head read for die 0 met on single-port queue
        bank 0, and round-robin needed all 16 heads at once.
      - Each die's head is held in flops. A push that meets a head refill
        waits one cycle.
-     - Pipeline model, bench collisions run
+     - Pipeline model, ``+test=collisions``
    * - R4
      - medium
      - After 30h a die can keep ready/busy high for up to tWB (100 ns), and
@@ -61,14 +64,15 @@ or run that covers it.
        early in the same way.
      - Ready/busy is ignored after those commands until seen low or until
        ``T_WB`` core cycles have passed.
-     - Die model of all bench runs
+     - Die model of every bench run, with the full tWB in
+       ``+test=collisions`` and ``+test=reset_core``
    * - R5
      - medium
      - At a raw bit error rate of 1e-4, 56% of 8,224-bit sectors fail a CRC
        taken before LDPC correction.
      - The CRC result travels with the sector into the status byte. A read
        page fails on a decode failure, a timeout or an abort.
-     - Bench errors run
+     - ``+test=errors``
    * - R6
      - high
      - A core reset alone zeroed the core pointer of the descriptor crossing
@@ -78,7 +82,7 @@ or run that covers it.
      - Each crossing is reset as a unit through a request and acknowledge,
        with both sides closed until it completes. Data buffers pass between
        the domains with descriptors and results.
-     - Bench core reset and channel reset runs
+     - ``+test=reset_core``, ``+test=reset_chan``, ``+test=reset_all``
    * - R7
      - high
      - A core reset during sector 5 of a 16-sector program, with the codec not
@@ -86,16 +90,17 @@ or run that covers it.
        page.
      - Program words carry the request's tag, and unmatched words are
        discarded. The codec flush of C2 completes the fix.
-     - Bench core reset run
+     - ``+test=reset_core`` (reset during a program fill)
    * - R8
      - medium
      - Die 2 had taken 10h and was programming when ``rst_chan_n`` pulsed, and
        its page completed as aborted although it was written.
-     - A die whose confirm was reported, or that shows busy within ``T_WB``
-       after the reset, is polled with a status read and completes with that
-       status. A read whose command phase was lost completes as aborted, and
-       a lost data out phase is run again.
-     - Bench channel reset run during tPROG and erase
+     - A die whose confirm was reported, or whose ready/busy was seen low
+       since the confirm was issued or within the guard after the reset, is
+       polled with a status read and completes with that status. A read whose
+       command phase was lost completes as aborted, and a lost data out phase
+       is run again.
+     - ``+test=reset_chan`` (resets during tPROG and an erase)
    * - R9
      - high
      - ``scan_shift`` held ``scan_en`` at 1, OpenSTA passed no edge through the
@@ -111,7 +116,8 @@ or run that covers it.
      - Datapath settings are held in the core, and a register reset copies
        nothing. The mux request changes only under the idle handshake, and
        during a core reset it follows the mux. Revised with C1.
-     - Bench register reset and core reset runs
+     - ``+test=reset_reg``, ``+test=reset_core`` (long reset with die 5 at
+       compatibility rate)
    * - R11
      - high
      - The core split (150 ps trunk and 200 ps tree) used the whole 350 ps
@@ -119,14 +125,14 @@ or run that covers it.
        The channel clock had about 200 ps of corner cells ahead of its tree.
      - The caps are split with the corner cells included, clock cells are LVT
        or SLVT, and the buffer clock pins face the corner.
-     - Insertion and skew script on the first clock tree, SS and FF
+     - Clock tree script on run r02, SS and FF
    * - R12
      - medium
      - Below a listed trunk the tree builder left gated branches unbalanced,
        84 ps of skew on this kit with 72 gates against the 80 ps cap.
      - Each gated net is listed, gated branches are balanced after the tree,
        and skew is measured at the first tree run.
-     - Insertion and skew script on the first clock tree
+     - Clock tree script on run r02
    * - R13
      - medium
      - With an input delay and no maximum delay on ``phy_rb_n``, the crossing
@@ -134,7 +140,8 @@ or run that covers it.
        state would pass.
      - ``phy_rb_n`` has ``set_max_delay`` and no input delay, and is listed as a
        synchronizer crossing.
-     - Sign-off crossings check, bench ready/busy edges at random times
+     - Sign-off crossings check, ready/busy edges at random times in every
+       bench run
    * - R14
      - medium
      - ``rst_core_n`` fell 0.4 ns after an edge with ``cmd_valid`` and
@@ -142,15 +149,17 @@ or run that covers it.
        intake cleared on that edge and lost it.
      - Port handshake signals are gated with the reset synchronizer output.
        Revised with C5.
-     - Bench reset runs
+     - ``+test=reset_core``, ``+test=reset_chan``, ``+test=reset_reg``,
+       ``+test=reset_all``, resets between clock edges
    * - R15
      - medium
      - ``cells = 100000`` lets a 150,000-cell netlist pass the size check.
-     - No change. The 50,000 placed cells are an estimate, not a bar, and
-       synthesis settings alone move the count by half. ``NUM_DIES`` is
-       chosen at the first synthesis to come nearest that count, and the
-       outline joins the limits as a die-area goal at RTL freeze.
-     - First synthesis run, recorded in ``runs/``
+     - No change to the limit. The 50,000 placed cells were an estimate, not
+       a bar. Run r01 counted 37,701 placed cells at 16 dies, the top of the
+       accepted range, so ``NUM_DIES`` stays 16 and the specification gives
+       the counted size. The outline joins the limits as a die-area goal at
+       RTL freeze.
+     - Run r01
    * - R16
      - medium
      - With cell delays, the full-rate low phase at the mux output is 625 ps
@@ -168,7 +177,7 @@ or run that covers it.
      - After its reset the core has all settings copied again and keeps
        ``cmd_ready`` low until they land. A register reset alone sends
        nothing.
-     - Bench core reset run with non-default settings
+     - ``+test=reset_core`` (long reset with non-default settings)
    * - C2
      - high
      - After a core reset the codec, not reset, kept sending words for slot 0,
@@ -176,7 +185,8 @@ or run that covers it.
        programmed them.
      - Codec flush handshake after each core reset. Words and results are
        discarded until it completes, and ``cmd_ready`` stays low until then.
-     - Bench core reset run with the codec model holding old words
+     - ``+test=reset_core`` (codec still sending old words),
+       ``+test=reset_all`` (resets inside the flush handshake)
    * - C3
      - high
      - The descriptor pointer and the sequencer idle signal reached the core
@@ -184,7 +194,7 @@ or run that covers it.
        could start while the last bus phase was running.
      - An outstanding-phase counter gates the switch, and the sequencer
        pushes a result only after the last cycle of its phase.
-     - Messages model, bench rate switch run, rate switch simulation
+     - Messages model, ``+test=rate_switch``, rate switch simulation
    * - C4
      - high
      - A channel reset cut a read sector short on ``ldpc_rd_``, and the codec
@@ -192,11 +202,99 @@ or run that covers it.
      - A sector is offered only when all 128 words are in the block and its
        phase has ended. A channel reset leaves the buffers held by the core
        untouched, and a lost data out phase is run again.
-     - Bench channel reset run with ``ldpc_rd_ready`` throttled
+     - ``+test=reset_chan`` (read sector streaming with ``ldpc_rd_ready``
+       throttled)
    * - C5
      - high
      - Asynchronous reset assertion changed handshake signals at a running
        neighbor's clock edge.
      - Assertion is synchronized as well as release. Ports close on a clock
        edge, and the logic clears one edge later.
-     - Bench reset runs, four-state reset simulation
+     - ``+test=reset_all`` and the other reset runs, four-state reset
+       simulation
+   * - M1
+     - high
+     - Die 1 at compatibility rate had a command phase on the channel when
+       ``rst_core_n`` fell. The reset returned the rate request to full rate
+       at once, the mux turned the slow branch off before the channel took the
+       crossing unit reset, and the rest of the phase ran at 800 MHz (messages
+       resets run, 6,787 states).
+     - The rate request resets to the branch that the synchronized enables
+       show, and the scheduler issues nothing after a core reset until the
+       enables match the request.
+     - ``+test=reset_core`` (reset during a compatibility-rate phase),
+       ``+test=rate_switch`` (resets inside switches), with the bus monitor's
+       rate checks
+   * - M2
+     - high
+     - A read timed out with its die still busy, and the next page on that
+       die sent its command at once (messages faults run). A channel reset
+       lost the result of a 30h, the read was aborted, and the next read on
+       that die went out within tWB while ready/busy still read high
+       (messages resets run).
+     - Every operation starts with a wait for ready, and a timeout there fails
+       the page with 85h and sends nothing. The first operation on a die after
+       a core reset, and the next one after an aborted page, first waits
+       until ready/busy has been seen low or the guard has passed, counted
+       from the start of that operation.
+     - ``+test=errors`` (the stuck die's next page), ``+test=reset_core``
+       (reset right after an erase confirm). A channel reset within tWB of a
+       30h with a second read queued on that die is a bench test to be added.
+   * - M3
+     - high
+     - A channel reset cleared the result crossing with a full-rate phase of
+       die 0 in flight, the outstanding-phase counter stayed at 1, and the
+       next switch to the compatibility rate waited for zero forever (messages
+       resets run, liveness).
+     - The counter clears when the unit reset of the crossings completes,
+       from either side.
+     - ``+test=reset_chan`` (four resets in data out phases of mixed-rate
+       traffic), ``+test=rate_switch`` (channel resets inside switches)
+   * - M4
+     - high
+     - A channel reset aborted a program whose sector was still filling. The
+       failed vector's slot was released and reused, and the program buffer
+       still named that slot and page, so the next program of the same slot
+       and page would have written the old data (messages resets run).
+     - When a channel reset aborts a program page, its full buffers return to
+       free at once. A buffer still filling for it discards its words and
+       returns to free after the 128th.
+     - ``+test=reset_chan`` (program fills with slow codec data cut by a
+       channel reset, each followed by a new program checked against the die
+       model)
+   * - M5
+     - high
+     - As in M4, with the open request dropped at the abort. The new vector's
+       page 0 opened a request with the same tag, the codec's remaining words
+       for the old request matched it, and the die was programmed with the old
+       data and reported passed (messages resets run).
+     - A cancelled request stays open and discards its words until all 128
+       have arrived, and no new request opens before then. The codec must send
+       every word of a request it has taken.
+     - ``+test=reset_chan`` covers an abort during a fill. A codec that holds
+       back the rest of the sector until the slot has been reused is a bench
+       test to be added.
+   * - M6
+     - high
+     - A channel reset aborted a two-sector read with sector 0 waiting in a
+       read buffer and sector 1 on the bus. The vector completed before sector
+       0 had left on ``ldpc_rd_``, and its decode result would have landed in
+       the die's accumulator for the next page (messages sectors run).
+     - A read is aborted only while its command phase is out. A lost data out
+       phase is issued again, so the page completes after all its sectors and
+       decode results.
+     - ``+test=reset_chan`` (resets while a read sector streams with
+       ``ldpc_rd_ready`` throttled and decode failures on later sectors, and
+       four resets in data out phases)
+   * - M7
+     - medium
+     - Dies 0, 4, 8 and 12 share queue bank 0. A push to die 8 met the head
+       refill read of die 0 and, in the next cycle, that of die 4, so it
+       waited two cycles, and with four dies on the bank it could wait four
+       (pipeline queues run).
+     - A queue write that meets a refill read waits one cycle, and the bank
+       starts no refill in that cycle. A push offered while the write waits
+       is refused, and the dispatcher leaves the page pending and scans
+       again.
+     - Pipeline queues run, ``+test=collisions`` (eight dies on queue banks 0
+       and 1). A count of the push stall cycles is a bench test to be added.

@@ -246,7 +246,10 @@ The block asks for one sector at a time. It offers a request on
 taken the codec sends the sector's 128 words on ``ldpc_wr_``, each carrying the
 same tag on ``ldpc_wr_tag``. The following rules apply.
 
-* The codec sends the words of a request only after it has taken the request.
+* The codec sends the words of a request only after it has taken the request,
+  and it sends all 128 words of every request it has taken, also when a
+  channel reset has aborted the page in the meantime. It may take the next
+  request before it has finished.
 * A word is stored when its tag equals the tag of the open request and fewer
   than 128 words have been stored for it. Any other word is taken and
   discarded, and ``ldpc_wr_ready`` is high whenever the core domain is out of
@@ -412,26 +415,38 @@ different dies interleave on the bus.
 ``phy_rb_n`` is asynchronous and is synchronized on the core clock. An
 operation starts on a die only while its ready/busy input shows ready. After a
 phase that ends with 30h, 10h or D0h, the block ignores ready/busy until it has
-seen it low or until the guard has passed, counted from the time the end of the
-phase is known in the core. It then waits for ready before the next phase of
-that die. The die may keep ready/busy high for up to tWB after those commands.
-If ready is not seen before the busy timeout, counted from the same point or,
-for an operation waiting to start, from the start of that wait, the page fails
-with a timeout and the die moves on to its next operation. The guard and the
-timeout are set by ``T_WB`` and ``BUSY_TIMEOUT`` and last as given in section
-13.
+seen it low since the phase was issued, or until the guard has passed, counted
+from the time the end of the phase is known in the core. It then waits for
+ready before the next phase of that die. The die may keep ready/busy high for
+up to tWB after those commands. The first operation on each die after a core
+reset, and the next operation on a die after an aborted page, likewise waits
+until ready/busy has been seen low or the guard has passed, counted from the
+start of that operation, before it waits for ready. If ready is not seen
+before the busy timeout, counted from the same point or, for an operation
+waiting to start, from the start of that wait, the page fails with a timeout
+and the die moves on to its next operation. A page that times out before its
+first phase sends nothing on the bus. The guard and the timeout are set by
+``T_WB`` and ``BUSY_TIMEOUT`` and last as given in section 13.
 
-The block issues programs and erases whatever the state of ``phy_wp_n``, and
-the die's status decides the outcome.
+``phy_wp_n`` is the inverse of the core's copy of the write protect bit
+(``CONTROL`` [8]), which reaches it a few channel cycles after each settings
+copy (section 9.3). It is low while the channel domain is in reset. The core's
+copy is loaded by each settings copy and has no reset. From power-on until the
+first settings copy lands it is undefined, and so is ``phy_wp_n`` once the
+channel is out of reset. After a core reset alone the copy keeps its value
+from before the reset until the copy that follows the reset lands. The block
+issues programs and erases whatever the state of ``phy_wp_n``, and the die's
+status decides the outcome.
 
 8.5 Rate switch
 ---------------
 
 Each die has a rate bit in ``DIE_RATE``. The phases of a die run with the
 channel clock taken from the PHY clock that its bit selects, and ``phy_rate``
-shows that clock. Phases are grouped by rate. The block switches only when no
-die of the current rate has a phase ready and a die of the other rate has one.
-At the PHY a switch proceeds as follows.
+shows that clock. Phases are grouped by rate. The block switches when a die of
+the other rate has a phase ready and either no die of the current rate has
+one, or 32 phases have been issued in a row at the current rate while a die of
+the other rate had a phase ready. At the PHY a switch proceeds as follows.
 
 1. The last phase at the old rate ends. Its chip enable rises after its last
    cycle and, for a read, after its last word has returned.
@@ -560,8 +575,9 @@ follows.
      - The order is free. Phases of different dies interleave, and a full die
        queue holds back only its own die.
    * - Phases of dies at different rates
-     - Phases of the current rate go first, and a die of the other rate waits
-       until no die of the current rate has a phase ready.
+     - Phases of the current rate go first. A die of the other rate waits
+       until no die of the current rate has a phase ready, or until 32 phases
+       have been issued at the current rate while it waited (section 8.5).
    * - Intake write and dispatcher read on one scatter bank pair
      - The read goes first and the intake write waits one cycle, with
        ``cmd_ready`` low in that cycle. The dispatcher reads only entries of
@@ -570,8 +586,9 @@ follows.
      - Completions leave in the order the headers were taken. A later vector
        whose pages finish first waits behind the older one.
    * - Header and a slot being freed
-     - A slot freed by a completion transfer or a ``SLOT_RELEASE`` write can be
-       given to a header from the next core cycle.
+     - A slot freed by a completion transfer can be given to a header at the
+       second core clock edge after the transfer. A slot released by a
+       ``SLOT_RELEASE`` write is free before that write is acknowledged.
    * - Register write and the core copy
      - The register reads back the new value at once. The core uses the old
        values until the copy lands and then all five new values together. A
@@ -735,9 +752,9 @@ The effect of each reset alone at the ports is given below.
        edge until the core issues again after the reset.
      - No change
    * - ``phy_wp_n``
-     - Follows the core's copy, which holds write protect off until the
-       settings copy lands.
-     - Low during the reset, then follows the core's copy.
+     - Keeps the core's copy from before the reset until the settings copy
+       after it lands (section 8.4).
+     - Low during the reset, then the core's copy again (section 8.4).
      - No change
    * - ``phy_rate``
      - No change. The core takes over the rate the channel is running at,
@@ -752,7 +769,7 @@ The effect of each reset alone at the ports is given below.
      - No change
    * - ``phy_rb_n``
      - Watched again from the end of the reset. The first operation on each
-       die waits for ready.
+       die waits for the guard and then for ready (section 8.4).
      - Watched by the core throughout.
      - No change
    * - ``reg_ack``, ``reg_rdata``
@@ -793,18 +810,20 @@ as if no reset had occurred.
      - Page aborted (89h). Program data held for the page, or still arriving
        for it, is dropped.
    * - Program confirm, or erase command (which carries D0h)
-     - If the die shows busy within ``T_WB`` core cycles after the reset, it is
-       polled with a status read once ready and the page completes with that
-       status. Otherwise the page is aborted.
+     - If ready/busy was seen low at any time since the phase was issued, or
+       is seen low before the guard (section 13) has passed after the core
+       has seen the reset, the die is polled with a status read once ready and
+       the page completes with that status (80h or 83h). Otherwise the page is
+       aborted (89h).
    * - Status
      - The status read is issued again once the die is ready, and the page
        completes with its result.
 
 A die whose confirm had been reported to the core before the reset runs its
 status read as usual, and so does a die that was waiting to start or between
-phases. The first operation on a die after an abort waits for the ``T_WB``
-guard before it checks ready/busy. A page that was written is thus never
-reported as unwritten. Aborted pages are not retried by the block.
+phases. The next operation on a die after an abort waits until ready/busy has
+been seen low or the guard has passed (section 8.4). A page that was written
+is thus never reported as unwritten. Aborted pages are not retried by the block.
 
 12.3 All three resets
 ---------------------

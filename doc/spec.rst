@@ -31,7 +31,7 @@ Vector slots            16
 Pages per vector        1 to 64
 Sectors per page        1 to 16, set in ``CONTROL``
 Sector                  1024 data bytes
-Die queue               16 operations per die
+Die queue               16 operations per die, and the running one
 ======================  =====================================================
 
 ``NUM_DIES`` sets the per-die logic, the chip enable and ready/busy widths and
@@ -44,68 +44,123 @@ most of the cell count. The memories keep their sizes at any value.
 2.1 Units
 ---------
 
-Each unit below is one module. Every SRAM, clock gate, clock mux and
-synchronizer sits behind a wrapper (``nfc_sram_256x64``, ``nfc_sram_64x28``,
-``nfc_regfile_128x64``, ``nfc_clock_gate``, ``nfc_clock_mux2``,
-``nfc_chan_clock_mux``, ``nfc_sync`` and ``nfc_reset_sync``).
+Each unit below is one module, listed with its instance and clock. Every SRAM,
+clock gate, clock mux and synchronizer sits behind a wrapper, and each memory
+wrapper registers the macro output before any logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 12 52
+   :widths: 20 28 10 42
 
-   * - Unit
-     - Module
+   * - Module
+     - Instance
      - Clock
      - Function
-   * - Clocks and resets
-     - ``nfc_clocks`` (``u_clocks``)
+   * - ``nfc_clocks``
+     - ``u_clocks``
      - all
-     - Scan muxes of the core and register clocks, the channel clock mux,
-       one reset synchronizer per domain
-   * - Intake
-     - ``nfc_intake``
+     - Clock muxes and one reset synchronizer per domain, at the corner
+   * - ``nfc_chan_clock_mux``
+     - ``u_clocks.u_chan_mux``
+     - PHY
+     - Glitch-free selection of the fast or slow PHY clock
+   * - ``nfc_clock_mux2``
+     - ``u_core_mux``, ``u_reg_mux``, ``u_scan_mux``
+     - all
+     - Scan clock mux built from an inverter and an AO22
+   * - ``nfc_reset_sync``
+     - ``u_core_reset``, ``u_chan_reset``, ``u_reg_reset``
+     - each
+     - Two-flop reset synchronizer, held inactive under ``scan_mode``
+   * - ``nfc_sync``
+     - one per synchronized bit
+     - each
+     - Two-flop synchronizer for one bit
+   * - ``nfc_clock_gate``
+     - ``u_slot_gate`` (16), ``u_die_gate`` (16)
      - core
-     - Takes vector commands, allocates slots, writes page entries into the
-       scatter list and announces each vector once it is written
-   * - Scatter list
-     - ``nfc_scatter``
+     - Clock gate of one completion slot or die counter
+   * - ``nfc_intake``
+     - ``u_intake``
      - core
-     - Four 256x64 banks (``u_bank0`` to ``u_bank3``) holding the page entries
-       of all 16 slots
-   * - Die scheduler
-     - ``nfc_die_sched``
+     - Takes vector commands, allocates slots and writes the scatter list
+   * - ``nfc_scatter``
+     - ``u_scatter``
      - core
-     - Dispatcher, die queues in four 64x28 banks, per-die operation state,
-       ready/busy synchronizers and timers, phase issue, rate switch control
-       and channel reset handling
-   * - Codec port
-     - ``nfc_codec_port``
+     - Page entries of all 16 slots in four 256x64 banks
+   * - ``nfc_die_sched``
+     - ``u_sched``
      - core
-     - Program buffer fill, read buffer drain, the in-order decode result
-       queue and the codec flush
-   * - Crossings
-     - ``nfc_cdc_fifo`` (x2)
+     - Settings, ready/busy synchronizers, ticks and the six units below
+   * - ``nfc_dispatch``
+     - ``u_sched.u_dispatch``
+     - core
+     - Moves pending pages into the die queues in submission order
+   * - ``nfc_die_queue``
+     - ``u_sched.u_queue``
+     - core
+     - Per-die queues in four 64x28 banks, each head held in flops
+   * - ``nfc_die_engine``
+     - ``u_sched.engine[d].u_engine``, one per die
+     - core
+     - Phase sequence, guard and timeout of the die's running operation
+   * - ``nfc_phase_issue``
+     - ``u_sched.u_issue``
+     - core
+     - Round-robin phase issue, rate grouping, rate switch and results
+   * - ``nfc_buffer_track``
+     - ``u_sched.u_buffers``
+     - core
+     - Owner of each program and read buffer
+   * - ``nfc_first_set``
+     - ``u_upper_first``, ``u_lower_first``
+     - core
+     - Lowest set bit, for the round-robin pick
+   * - ``nfc_codec_port``
+     - ``u_codec``
+     - core
+     - Program fill, read drain, decode result queue and codec flush
+   * - ``nfc_cdc_fifo``
+     - ``u_desc_fifo``, ``u_result_fifo``
      - core, channel
-     - Flop FIFOs with Gray pointers, depth 4, for descriptors (64 bits) to
-       the channel and phase results (16 bits) back
-   * - Data buffers
+     - Gray-pointer FIFO of depth 4 with a unit reset
+   * - ``nfc_data_fifo``
      - ``u_prog_fifo0``, ``u_prog_fifo1``, ``u_read_fifo0``, ``u_read_fifo1``
      - core, channel
-     - One 128x64 register file each, written on one clock and read on the
-       other, holding one sector
-   * - Channel sequencer
-     - ``nfc_chan_seq``
+     - One-sector buffer in one 128x64 register file
+   * - ``nfc_chan_seq``
+     - ``u_chan_seq``
      - channel
-     - Bus phases on the PHY interface, scrambler and CRC-32
-   * - Completion
-     - ``nfc_completion``
+     - Runs each descriptor as a bus phase and returns its result
+   * - ``nfc_phase_engine``
+     - ``u_chan_seq.u_engine``
+     - channel
+     - Bus cycle sequence of one phase
+   * - ``nfc_scrambler``
+     - ``u_chan_seq.u_scrambler``
+     - channel
+     - Scrambler mask, 16 LFSR steps per word
+   * - ``nfc_crc32``
+     - ``u_chan_seq.u_crc``
+     - channel
+     - Bus CRC-32, 16 bits per cycle
+   * - ``nfc_completion``
+     - ``u_completion``
      - core
-     - Per-slot state, status bytes in a 128x64 register file, in-order
-       release of completions, slot release and per-die counters
-   * - Registers
-     - ``nfc_regs``
+     - Per-slot state, status bytes, in-order completions and die counters
+   * - ``nfc_regs``
+     - ``u_regs``
      - register
-     - Register port, settings, and the handshake into the core domain
+     - Register port, settings and the register side of the core link
+   * - ``nfc_reg_bridge``
+     - ``u_bridge``
+     - core
+     - Core side of the register link and the settings copy
+   * - ``nfc_sram_256x64``, ``nfc_sram_64x28``, ``nfc_regfile_128x64``
+     - in the units above
+     - as used
+     - Memory macro with an output register
+
 
 2.2 Sizes
 ---------
@@ -154,10 +209,10 @@ so the reset value (FFFFFFh) gives 16,777,216 to 17,825,791 cycles (19.7 to
 Intake takes one beat per core cycle. Each page beat goes into a one-entry
 write register and from there into its scatter bank pair. A dispatcher read
 has priority on its bank pair, and each cycle of such a collision costs intake
-one cycle. The dispatcher and the per-die head refill share the queue banks,
-and a dispatcher push that meets a head refill on one bank waits one cycle.
-The codec side of each data buffer moves one word per core cycle, and the
-channel side one 16-bit quarter word per channel cycle. The completion unit
+one cycle. The dispatcher scans one page per core cycle and shares the queue
+banks with the per-die head refill (section 2.5). The codec side of each data
+buffer moves one word per core cycle, and the channel side one 16-bit quarter
+word per channel cycle. The completion unit
 takes one page status per core cycle, consecutive statuses of one vector
 included, because the bitmap and count update is a single-cycle register update
 and the status byte is written with its byte mask and no read.
@@ -177,45 +232,91 @@ therefore reads only entries that are complete.
 2.5 Dispatcher and die queues
 -----------------------------
 
-The dispatcher keeps the order of the vectors in flight and a 64-bit pending
-bitmap per slot. It scans pending pages in submission order and reads each
-entry from the scatter list. A page is pushed onto its die's queue if that die
-is not blocked in the current pass and its queue has room. Otherwise the die is
-marked blocked for the rest of the pass, so that its later pages cannot
-overtake the one that waits. A pass ends at the youngest vector, and the
-blocked flags then clear. A full queue thus holds back only its own die, and
-each die receives its pages in submission order. A page with an invalid die or
-the reserved opcode goes to the completion unit as invalid when the scan
-reaches it.
+The dispatcher keeps the vectors in flight in an order list, by sequence
+number, and one resume position {vector, page} for each die. Every page of a
+die before its resume position has been pushed, and a page is pending while it
+lies at or after that position, so no per-slot bitmap is kept. A pass scans
+the order list from the oldest vector, one page per cycle, reads each page's
+entry from the scatter list and decides on it five cycles later. A pending page
+is pushed onto its die's queue if the die is not blocked in the current pass,
+its queue has room and the queue accepts the push. Otherwise the die is marked
+blocked for the rest of the pass, so that its later pages cannot overtake the
+one that waits. A full queue thus holds back only its own die, and each die
+receives its pages in submission order. Pages with an invalid die, and all
+pages of a vector with the reserved opcode, form one more class that goes to
+the completion unit as invalid, one record at a time, in scan order.
 
-The queues hold 256 operations of 28 bits ({slot, page, row}) in four 64x28
-banks. The bank is die bits [1:0] and the row is {die bits [3:2], entry}. Each
-die's head operation is held in flops, so that issue can look at all 16 heads
-at once without reading the banks.
+A vector is marked clean once a pass has reached its last page and left none
+of its pages behind. Later passes skip a clean vector in one cycle, and clean
+vectors leave the order list from its head. A pass ends at the youngest vector,
+and the blocked flags clear when the next pass starts. A new vector, an entry
+taken from the queue of a blocked die, a refused push and a busy invalid
+record each ask for another pass.
+
+The queues hold 16 entries of 28 bits ({slot, page, row}) per die, 256 in all,
+in four 64x28 banks. The bank is die bits [1:0] and the row is {die bits
+[3:2], entry}. Each die's head operation is held in flops beside the banks,
+so that issue can look at all 16 heads at once. The head stays there until its
+operation ends (its page status is taken, or the last data out result of a
+read returns), while its bank entry frees as it moves into the head. A die
+therefore holds up to 17 operations.
+
+A head is refilled only when it is empty, with no refill in the cycle of the
+take and no bypass from the dispatcher into the head flops. Each bank refills
+its lowest die that needs it. The refill is a bank read, the wrapper's output
+register and a load, so an entry pushed into an empty queue in cycle t can be
+taken from cycle t + 6, and the next entry after a take in cycle t from cycle
+t + 5.
+
+A push is first held in a write register, which writes its bank in the next
+cycle. If a refill read holds that bank, the write waits one cycle and the
+bank starts no refill in that cycle, so writes and refill reads each wait at
+most one cycle. While the write register waits, the queue refuses the next
+push. The dispatcher then leaves that page pending, blocks its die and asks for
+another pass, rather than holding the page at the queue.
 
 2.6 Operations and phase issue
 ------------------------------
 
-Each die runs one operation at a time from its queue, as a sequence of bus
-phases (interface specification, section 8.4). An operation starts only while
-the die's synchronized ready/busy input shows ready. After 30h, 10h or D0h the
-input is ignored until it has been seen low or ``T_WB`` core cycles have
-passed, because the die may take up to tWB to pull it low. A program asks the
-codec for each sector's data as program buffers become free and issues a data
-in phase for each full buffer. A read issues a data out phase only when a read
-buffer is free.
+Each die runs one operation at a time from its queue head, as a sequence of
+bus phases (interface specification, section 8.4). A die has at most one
+phase in the crossings and the sequencer, and requests its next phase only
+after the result of the previous one has been taken. The data out sectors of
+one die are therefore separated by the result crossing latency, and other dies
+fill the gap.
 
-The scheduler pushes bus phases into the descriptor crossing, round-robin among
-dies with a phase ready. Dies whose rate bit matches the current channel rate
-go first, and the rate is switched only when none of them has a phase ready.
-An outstanding-phase counter is incremented on each descriptor push and
-decremented on each result pop. A switch proceeds as follows.
+Every operation starts with a wait until the die's synchronized ready/busy
+input shows ready. A busy timeout on that wait fails the page with status 85h
+and issues no phase. The first operation of each die after a core reset, and
+the next operation after an aborted page, first waits behind the ready/busy
+guard, because the die may still be inside tWB of a confirm it took. That
+guard counts from the start of the operation, which is at or after the end of
+the unit reset or the abort. After a phase that ends with 30h, 10h or D0h the
+input is ignored until it has been seen low since the phase was issued, or
+until the guard has passed. This guard counts from the cycle in which the
+phase's result is taken, never from the push, because the descriptor can wait
+behind a 514-cycle compatibility-rate phase.
+
+A program asks the codec for its sectors once the result of its 80h phase has
+returned, one sector at a time as program buffers become free, and issues a
+data in phase for each full buffer. A read issues a data out phase only when a
+read buffer is free.
+
+The scheduler builds at most one descriptor every three core cycles, and picks
+round-robin among the dies with a phase ready. Dies whose rate bit matches the
+current channel rate go first. The rate is switched when none of them has a
+phase ready and a die of the other rate has one, or when 32 phases have been
+picked in a row while a die of the other rate had a phase ready, to avoid
+starving the other rate. An outstanding-phase counter is incremented on each
+descriptor push and decremented on each result pop. It is cleared when a unit
+reset of the crossings completes, from either side, because the results of the
+phases then in flight are lost. A switch proceeds as follows.
 
 1. Issue stops.
-2. The scheduler waits until the counter is 0 and both crossings are empty.
-   Because the sequencer pushes a result only after the last channel cycle of
-   its phase, and after the last returned word of a read, the channel is then
-   idle.
+2. The scheduler waits until the counter is 0 and no descriptor is held for
+   the crossing. Every descriptor returns one result, and the sequencer pushes
+   a result only after the last channel cycle of its phase and after the last
+   returned word of a read, so the channel is then idle.
 3. The rate request to the channel clock mux changes.
 4. The scheduler waits until the synchronized branch enables show the new
    branch on and the old one off.
@@ -262,47 +363,71 @@ Each buffer has an owner, kept in the core.
 ==================  ===========================================================
 Buffer              Owner states
 ==================  ===========================================================
-Program (0 and 1)   Free, filling (with its tag), full, channel
-Read (0 and 1)      Free, channel, full (with its CRC flag), draining
+Program (0 and 1)   Free, filling (for one die), full, channel
+Read (0 and 1)      Free, channel, core (full or draining)
 ==================  ===========================================================
 
-A program buffer is filled from ``ldpc_wr_`` by words whose tag matches the
-open request, becomes full at 128 words, is given to the channel with its data
-in phase, and is free again when that phase's result returns. A read buffer is
-given to the channel with its data out phase, becomes full when the result
-returns, streams its sector on ``ldpc_rd_`` (oldest full buffer first) and is
-then free. The codec port keeps a queue (depth 16) of the sectors sent, with
-slot, page, die and first and last sector flags. Each decode result pops it,
-and a per-die accumulator, cleared on a first sector, collects decode failure
-and CRC mismatch until the page's last sector produces the page status.
+One fill is open at a time. A program buffer is filled from ``ldpc_wr_`` by
+words whose tag matches the open request, becomes full at 128 words, is given
+to the channel with its data in phase, and is free again when that phase's
+result returns. When the two buffers hold sectors of one die, the later one
+waits until the earlier one is free again. A read buffer is given to
+the channel with its data out phase, passes to the core when the result
+returns, streams its sector on ``ldpc_rd_`` in the order of the results, and
+is free once its last word has been taken. The codec port keeps a queue (depth
+16) of the sectors sent, with slot, page, die, CRC flag and first and last
+sector flags. Each decode result is matched to the oldest waiting sector by
+order alone, and ``ldpc_res_tag`` is not used. A per-die accumulator, cleared
+on a first sector, collects decode failure and CRC mismatch until the page's
+last sector produces the page status.
+
+When a channel reset aborts a program page, its full buffers return to free
+at once. A buffer still filling for it keeps its open request, discards
+the words, and returns to free when all 128 words of the sector have arrived.
+No new request opens before then, so words sent for a cancelled request can
+never match a later request that reuses the slot, page and sector. A buffer
+granted to a program in the cycle of its abort is filled and dropped in the
+same way. The interface specification requires the codec to send every word
+of a request it has taken.
 
 After a core reset the codec port waits for ``ldpc_flush_ack`` to be low,
 raises ``ldpc_flush_req`` until the acknowledge comes and then reports the
 flush done. Words and results that arrive meanwhile match no open fill and no
-waiting sector, and are dropped. A channel reset returns the buffers held by
-the channel to free, and the buffers held by the core keep their sectors. A
-read sector on ``ldpc_rd_`` is not cut short by it.
+waiting sector, and are dropped. All buffers are free after a core reset, and
+none is given out again before the unit reset of the crossings has completed,
+because no descriptor is issued before then. A channel reset returns the
+buffers held by the channel to free, and the buffers held by the core keep
+their sectors. A read sector on ``ldpc_rd_`` is not cut short by it.
 
 2.8 Completion
 --------------
 
 The completion unit keeps, for each slot, the opcode, page count, tag, done
 and fail counts, the 64-bit fail bitmap and the CRC, timeout and abort flags,
-and an order FIFO of slots. Page status records come from two sources, the die
-scheduler (program, erase, abort, timeout and invalid) and the codec port
-(read pages). Each record is {slot, page, die, status byte}. One record is
-taken per cycle, with alternating priority when both sources are valid.
+and an order list of slots. Page status records come from two sources, the die
+scheduler (program, erase, abort, timeout and invalid, lowest die first and
+invalid pages last) and the codec port (read pages). Each record is {slot,
+page, die, status byte}. One record is taken per cycle, with alternating
+priority when both sources are valid. A counter read that is waiting closes
+both inputs for one cycle, so that it cannot be starved.
 
-A record enters the record register at the edge where it is taken. At the
-next edge the slot's bitmap, counts and flags are updated and the status byte
-is written into the status memory with its byte mask, bit 7 forced to 1. Once
-the remaining page count of the head slot is 0, the completion register is
-loaded at the following edge and ``cpl_valid`` rises. A last page status
-therefore reaches ``cpl_valid`` three cycles after it is offered, when its
-vector is the oldest and ``cpl_ready`` is high. A register release waiting for
-the release port can hold the load back by up to two cycles, which still
-meets the 5-cycle limit. The per-die counters are updated from the same
-records.
+The completion path has no bypass. A record enters the record register at the
+edge where it is taken. At the next edge the slot's bitmap, counts and flags
+are updated, its done flag is set if this was its last page, and the status
+byte is written into the status memory with its byte mask, bit 7 forced to 1.
+At the following edge the completion register is loaded if the slot is the
+oldest, and ``cpl_valid`` rises. A last page status taken in cycle 0 therefore
+gives ``cpl_valid`` in cycle 3. The load waits only while the completion
+register is held by ``cpl_ready`` low, or for up to two cycles while a
+register release waits for the release port, which still meets the 5-cycle
+limit. The per-die counters are updated from the same records.
+
+A slot whose completion is taken without a failed page is released through a
+registered port to intake, which frees it one edge later. A header can
+therefore take that slot at the second edge after the completion handshake.
+A vector with a failed page marks its slot held, and the slot keeps its status
+bytes until a ``SLOT_RELEASE`` write names it. A ``SLOT_RELEASE`` write that
+names a slot which is not held is dropped.
 
 2.9 Registers and settings
 --------------------------
@@ -322,8 +447,12 @@ The datapath settings (die rates, sectors per page, ``T_WB``, ``BUSY_TIMEOUT``,
 ``BUS_WAIT`` in each descriptor and write protect through a synchronizer, and
 the die rates act through the scheduler. After its reset the core asks for a
 settings copy, with a level synchronized into the register domain, and keeps
-``cmd_ready`` low until the copy has landed and the codec flush is done. A
-register reset alone sends nothing, and the core keeps the settings it runs on.
+``cmd_ready`` low until the copy has landed and the codec flush is done. The
+die engines and phase issue also wait for that copy. The settings in the core
+have no reset, so they are undefined from power-on until the first copy lands,
+and a core reset alone keeps them until the copy after it lands. This holds
+for write protect as well (interface specification, section 8.4). A register
+reset alone sends nothing, and the core keeps the settings it runs on.
 
 
 3 Memories
@@ -519,16 +648,29 @@ clock edges.
 Each crossing FIFO is reset as a unit. A reset of either side clears both
 sides' pointers through a request and acknowledge, and both sides' ports stay
 closed until the acknowledge returns. A core reset alone drops the channel
-side to idle through this handshake, and the phase on the bus is cut short. A
-channel reset alone is seen by the core when the handshake completes, and the
-core then settles the dies whose phases were lost (interface specification,
-section 12.2).
+side to idle through this handshake, and the phase on the bus is cut short.
 
-After a core reset, the core copies the settings again from the register
-block and runs the codec flush before it opens. While the core is in reset its
-rate request follows the synchronized branch enables. The core thus takes
-over the rate the channel runs at, and the mux request otherwise changes only
-under the switch handshake.
+A channel reset alone is seen by the core when the handshake completes. A
+descriptor still held for the crossing is then dropped, the outstanding-phase
+counter clears, and each die whose phase was in flight settles it as the
+interface specification lists in section 12.2. Only a lost read command,
+program command or data in phase aborts its page. A lost data out or status
+phase is issued again, so a read whose command result has returned (die in
+tR) is never aborted and no read completes ahead of its own data. Busy seen is
+kept from the moment a confirm phase (10h, or the erase command with D0h) is
+issued, and the guard that decides whether a lost confirm is polled counts
+from the cycle in which the core sees the reset.
+
+A core reset drops every vector in flight without a completion. A die keeps
+running what it had taken, so a program past its 10h still completes on the
+die, and the die's next operation waits behind the guard (section 2.6). After
+a core reset, the core copies the settings again from the register block and
+runs the codec flush before it opens. While the core is in reset its rate
+request follows the synchronized slow branch enable, so the core takes over
+the rate the channel runs at, and the scheduler issues nothing until the
+synchronized enables match the request. The mux request otherwise changes only
+under the switch handshake, so a core reset never changes the channel rate
+under a running phase.
 
 The select synchronizers of the channel mux are the only flops with an
 asynchronous reset. They are cleared by the chip reset, which is asserted
@@ -618,14 +760,32 @@ or six M5 tracks at the 48 nm pitch. The ``phy_`` count is 40 + 2 x
 
 The outline is a 2:1 rectangle, wide along the north and south edges, sized at
 54% starting utilization (cells and macros over the core area). With a cell
-area A in um2, the core area is (A + 4,565) / 0.54 and its height is the
-square root of half that. The plan's estimate of 5,000 um2 of cells gives
-17,713 um2, or a core of 188.2 x 94.1 um, and the floorplan figures below use
-that outline.
+area A in um2, the core area is (A + 4,565) / 0.54. Its height is the square
+root of half that, rounded to whole rows of 0.27 um, and its width is twice
+the height, rounded to whole sites of 0.054 um.
 
-The first full-size synthesis at ``NUM_DIES`` = 16, recorded in ``runs/``,
-gives the cell area and with it the outline. ``NUM_DIES`` is then chosen as the
-value that comes nearest 50,000 placed cells, and the outline at 54% starting
+The first full-size synthesis (run r01, at commit ``cafca43``) gave the
+figures below at ``NUM_DIES`` = 16.
+
+====================================  ===================================
+Figure                                Run r01
+====================================  ===================================
+Standard cells after synthesis        36,518
+Flops                                 7,877
+Clock gates                           32
+Cell area after synthesis             4,980 um2
+Cells after detailed placement        37,701
+Core                                  187.92 x 93.96 um (348 rows)
+Core area                             17,657 um2
+Starting utilization                  54.0%
+Utilization after detailed placement  58.2%
+====================================  ===================================
+
+With A = 4,980 um2 the rule above gives 17,676 um2 and a height of 94.01 um,
+which rounds to 348 rows (93.96 um) and a width of 187.92 um. Sixteen dies is
+the top of the accepted range, so ``NUM_DIES`` stays at 16. The block is about
+38,000 placed cells before the clock tree and hold buffers, and that counted
+figure replaces the earlier estimate of 50,000. The outline at 54% starting
 utilization joins the limits as a die-area goal at RTL freeze.
 
 7.2 Macros
@@ -706,10 +866,29 @@ in the core region, and the tree builder works below the taps. The channel
 tree stays in the channel region and the buffer column, within about 80 um of
 the corner. Each net behind a clock gate is listed to the tree builder, and
 gated branches are balanced after the tree, because the builder does not
-balance them below a listed trunk. Skew is measured at the first tree run,
-before the trunk is frozen. Macro clock pins are disconnected before the tree
-is built and joined to the register tree afterwards, so that the macros are
-not clocked early on a tree of their own.
+balance them below a listed trunk. Macro clock pins are disconnected before
+the tree is built and joined to the register tree afterwards, so that the
+macros are not clocked early on a tree of their own.
+
+The first clock tree (run r02, recorded in
+``runs/r02_clock_tree_and_route.rst``) gave the figures below, measured from
+each clock's source pin to the register clock pins.
+
+=============  ======  =========  ==================  =========
+Clock          Corner  Registers  Insertion (ps)      Skew (ps)
+=============  ======  =========  ==================  =========
+``clk_core``   SS      7,120      271.6 to 321.8      50.2
+``clk_chan``   SS      571        206.9 to 235.8      28.9
+``clk_reg``    SS                 133.6 to 139.2      5.6
+``clk_core``   FF      7,120      185.2 to 226.9      41.7
+``clk_chan``   FF      571        131.4 to 159.3      27.9
+=============  ======  =========  ==================  =========
+
+Every figure is inside its limit, with 28 ps of insertion left on the core
+clock at SS and 30 ps of skew left in the core domain. In scan shift the scan
+clock reaches every register through the three muxes, with 188 ps of spread
+between the earliest and the latest register at SS. The functional skew
+limits do not cover that spread, and the 10 ns shift period absorbs it.
 
 
 9 Power
@@ -756,106 +935,301 @@ pattern shifts in the length of the longest chain times 10 ns.
 11.1 Models
 -----------
 
-The specification and a Python reference model come before the RTL. The
-model takes the same command, codec and PHY traffic as the block, with a die
-model behind the PHY, and gives the expected completions, status bytes, bus
-cycles and codec streams.
+The specification and a Python reference model (``model/nfc_ref.py``) come
+before the RTL. The reference model takes the same command, codec and PHY
+traffic as the block, with a die model behind the PHY, and gives the expected
+completions, status bytes, bus cycles and codec streams. Its self-test runs 41
+checks.
 
-The ordering rules of the channel are model-checked in Murphi before the
-scheduler and completion RTL, at the smallest size at which requests collide
-(two slots, two dies, two pages per vector and two sectors per page). One
-model covers the messages between intake, dispatcher, die queues, scheduler,
-sequencer, codec port and completion, with the rate switch, the codec flush
-and each reset. A message that a state does not expect is an error. The other
-follows the queue and completion pipelines cycle by cycle, with their tables
-and only the stalls and bypasses stated here. Both check ownership, data,
-order and deadlock. ``make model`` runs them outside CI (``rumur``, C compiled
-with ``-O2 -mcx16``, idle fields undefined). A model that runs past five
-minutes is cut down, and this section then says what it leaves out.
+The ordering rules of the channel are model-checked in Murphi. The message
+model (``model/nfc_messages.m``) covers intake, dispatcher, die queues,
+per-die operations, both crossings, the channel sequencer with a NAND die
+behind it, the codec port, completion, the rate switch with its
+outstanding-phase counter, and a core or channel reset alone with the unit
+reset of the crossings and the codec flush. A message that a state does not
+expect is an error. The pipeline model (``model/nfc_pipeline.m``) follows the
+completion pipeline and the die-queue bank cycle by cycle. Both run at the
+smallest size at which requests collide, which is two dies (die 0 at full
+rate, die 1 at compatibility rate), two slots, two pages per vector, a die
+queue of one entry, crossings of two entries and one sector per page.
+Deadlock freedom is checked as the liveness property that, once resets stop, a
+state in which every vector is done or lost can be reached from every
+reachable state. The stuck-state check is off, because a finished run has
+nothing left to fire. Idle fields are undefined, so that they add no states.
+
+``make model`` builds each run with ``rumur`` 2025.02.02 and ``gcc -O2
+-mcx16``, and fails on an error, an unhit cover, a liveness violation, a crash
+or a run over 300 s. Each run changes a few constants of its model, as listed
+below with the figures of the ``make model`` runs on a 15-core machine.
+
+=====================  =======================================  ==========  ===========  ===========
+Run                    Constants changed                        States      Rules fired  Check time
+=====================  =======================================  ==========  ===========  ===========
+messages flow          none (3 vectors, no reset, no fault)     3,191,833   14,732,030   80 s
+messages faults        VECTORS=2 FAULTS=1                       1,381,327   6,032,064    31 s
+messages resets        VECTORS=2 RESETS=1                       2,709,588   13,199,689   63 s
+messages sectors       VECTORS=1 SECTORS=2 RESETS=1 FAULTS=1    66,823      316,511      1 s
+pipeline completion    CLOCK_QUEUES=false                       16,788      86,552       1 s
+pipeline queues        CLOCK_COMPLETION=false                   9,600       32,192       under 1 s
+=====================  =======================================  ==========  ===========  ===========
+
+Every run passes and every cover is hit. The whole ``make model``, reference
+self-test included, took 3 min 58 s from a clean build directory, of
+which about 55 s is compiling the four message verifiers. The liveness pass
+is mostly single-threaded and takes most of each message run. Each model, and
+the reference self-test, was seen to fail once on a copy with one planted
+change, and ``make model`` stops on a misspelt constant.
+
+The models leave out the following.
+
+* Bus CRC errors, which change no message.
+* The register block, its settings copy and a register reset.
+* ``cpl_ready`` stalls in the message model, where the host takes each
+  completion at once. The pipeline model has the stall.
+* The words within a sector.
+* More than one reset per run. Faults and resets are combined only in the
+  sectors run, which has a single vector.
+* An invalid die on page 0. Page 0 of every vector is on a real die.
+* Short busy periods. Busy is taken to outlast the ready/busy synchronizer,
+  and the guard to exceed the die's own tWB.
+* Starvation. Liveness is reachability of completion, not completion under a
+  fair schedule, so the bound on the rate grouping is not checked.
+* Two sectors per page in the main runs. Only the sectors run has them.
+* Vector and entry numbers beyond 4 and 8, which the pipeline model keeps
+  modulo those values. Its two parts run separately because they share no
+  state.
+
+The models found seven failing cases against the ordering rules as first
+written (M1 to M7), and fix fifteen points that those rules left open (D1 to
+D15). Each is now a rule of this specification, stated in the section listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 70 22
+
+   * - Rule
+     - Subject
+     - Section
+   * - M1
+     - A core reset never changes the channel rate under a running phase
+     - 5
+   * - M2
+     - Every operation waits for ready, behind the guard after a core reset or
+       an abort
+     - 2.6
+   * - M3
+     - The outstanding-phase counter clears at a unit reset of the crossings
+     - 2.6, 5
+   * - M4
+     - Program buffers of an aborted page return to free
+     - 2.7
+   * - M5
+     - A cancelled program request stays open until its 128 words arrive
+     - 2.7
+   * - M6
+     - No read completes ahead of its own data after a channel reset
+     - 5
+   * - M7
+     - Queue writes and head refills each wait at most one cycle
+     - 2.5
+   * - D1
+     - One phase per die in the crossings and the sequencer
+     - 2.6
+   * - D2
+     - The guard after a confirm counts from its result
+     - 2.6
+   * - D3
+     - A lost confirm is polled if busy was seen, else aborted
+     - 5
+   * - D4
+     - A lost status phase is issued again
+     - 5
+   * - D5
+     - A read in tR survives a channel reset
+     - 5
+   * - D6
+     - Buffer owners after a channel or a core reset
+     - 2.7
+   * - D7
+     - A release of a slot that is not held is dropped
+     - 2.8
+   * - D8
+     - A queue entry frees when it moves into the head
+     - 2.5
+   * - D9
+     - Order list, pending test and blocked flags of the dispatcher
+     - 2.5
+   * - D10
+     - Decode results are matched by order
+     - 2.7
+   * - D11
+     - A core reset drops the vectors and the dies finish their operations
+     - 5
+   * - D12
+     - Completion path latency and stall
+     - 2.8
+   * - D13
+     - Slot reuse after a completion, and held slots
+     - 2.8
+   * - D14
+     - Head refill timing
+     - 2.5
+   * - D15
+     - Bound on the rate grouping
+     - 2.6
+
+The RTL meets these rules in a form that differs from the models in seven
+points, which the model runs therefore do not cover. A read is never aborted
+once its command result has returned, because a lost data out phase is issued
+again (M6). A push refused at a waiting queue write returns to the dispatcher
+scan instead of waiting at the queue (M7). The queue head stays in flops until
+its operation ends (D8). The dispatcher keeps per-die resume positions instead
+of a pending bitmap per slot (D9). The completion path takes 3 cycles where the
+pipeline model has 4 (D12), and a head refill takes 5 or 6 cycles where it has
+4 (D14). A slot freed by a completion can be taken by a header at the second
+edge after the handshake, where the model allows the next cycle (D13). The
+guard of M2 counts from the start of the next operation, which is
+no earlier than the model's point.
 
 11.2 Testbench
 --------------
 
-The self-checking top-level testbench is written from this specification and
-the interface specification by someone other than the RTL's author. Its die,
-PHY and codec models hold ready/busy high for tWB after 30h, 10h and D0h,
-return read words at a random latency and toggle ready/busy at random times.
-The runs are these.
+The self-checking top-level testbench (``tb/nfc_tb.sv``) is written from this
+specification and the interface specification by someone other than the RTL's
+author. Its die model holds ready/busy high for a random time up to tWB
+(100 ns) after 30h, 10h and D0h, or for all of tWB where a run asks for it,
+and can give busy periods too short to pull ready/busy low. The PHY model
+returns read words after a latency that each run sets (3 to 40 channel
+cycles). A bus monitor checks the strobe rules, one chip enable at a time, the
+rate of each die's phases, rate changes only between phases, channel outputs
+that move only at edges of the PHY clock in use, and ``phy_wp_n`` low while
+the channel is in reset. Every core and register output is checked to move
+only at an edge of its own domain's clock, and no port may accept a transfer
+from the third edge after its reset input falls.
+
+A run is selected with ``+test=NAME``, and the runs are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 78
 
    * - Run
      - Checks
-   * - Workload
-     - Sustained full-rate traffic against the reference model. Prints
-       ``FIGURE bus_fill_pct``, the share of channel cycles from the first to
-       the last strobe of each data phase that carry a strobe (goal 100), and
-       gives the activity for power
-   * - Single die
-     - All pages of many vectors on one die, with ``cmd_ready`` high while a
-       slot is free and other dies still issuing
-   * - Collisions
-     - Scatter bank and queue bank collisions forced
-   * - Read back-pressure
-     - ``ldpc_rd_ready`` held low at the end of a vector, and status bytes of
-       a failed vector read after later vectors complete
-   * - Errors
-     - Program fail, erase fail, bus CRC mismatch, decode failure, busy
-       timeout, invalid die and opcode
-   * - Core reset
-     - Core reset alone in mid-traffic, with the codec model still sending,
-       non-default settings, and an access in the first cycle after the reset
-   * - Channel reset
-     - Channel reset alone during reads, data in, tPROG and erase, with
-       ``ldpc_rd_ready`` throttled
-   * - Register reset
-     - Register reset alone in mid-traffic with compatibility-rate dies
-   * - All resets
-     - All three resets together under the power-on rule
-   * - Rate switch
-     - Full, compatibility and full rate with traffic between
-
-Each reset run asserts its reset between clock edges with a transfer offered
-and checks that none is accepted after the ports close. The runs together stay
-under 40 seconds.
+   * - ``+test=workload``
+     - Full-rate programs and reads on every die, two sectors per page.
+       Prints ``FIGURE bus_fill_pct``, the share of channel cycles from the
+       first to the last strobe of each data phase that carry a strobe (goal
+       100), and gives the activity for power
+   * - ``+test=compat``
+     - Eight dies at compatibility rate beside eight at full rate, then every
+       die at compatibility rate, then ``BUS_WAIT`` written alone
+   * - ``+test=rate_switch``
+     - Full, compatibility and full rate with traffic queued, other-rate work
+       waiting while the last read of a group returns its words, core and
+       channel resets inside switches, and write protect set and cleared
+       through ``clk_scan`` in scan mode
+   * - ``+test=reset_core``
+     - Core reset during a compatibility-rate phase with core register reads
+       in flight, during a program fill, with a completion, a read word and a
+       program request offered, inside the page beats of a vector, held long
+       with non-default settings, with the codec still sending old words of
+       slot 0, page 0, sector 0, and right after an erase confirm with new work
+       for that die
+   * - ``+test=reset_chan``
+     - Channel reset during tPROG with a data in phase, during an erase with a
+       data out phase, during program fills (also with slow codec data), at
+       compatibility rate, four times in data out phases of mixed-rate
+       traffic, while a read sector streams with ``ldpc_rd_ready`` throttled,
+       and together with a core reset at compatibility rate, which keeps the
+       rate
+   * - ``+test=reset_reg``
+     - Register reset in mid-traffic with compatibility-rate dies and a core
+       read in flight, a master that drops its access in the reset, core,
+       channel and register resets in turn between clock edges with transfers
+       moving, and a status byte read in flight across a core reset
+   * - ``+test=reset_all``
+     - All three resets together in mid-traffic under the power-on rule, core
+       resets at each step of the codec flush handshake, and a second core or
+       channel reset inside the crossing reset of the first, at both rates
+   * - ``+test=errors``
+     - Program fail, erase fail, bus CRC mismatch alone and with a decode
+       failure, the reserved opcode, a busy timeout (``BUSY_TIMEOUT`` 6000)
+       with the stuck die's next page timing out as well, write protect, and a
+       busy timeout on every die
+   * - ``+test=full_slots``
+     - Eighteen pages on die 0 while other dies are served, then every slot in
+       use with ``cmd_ready`` low
+   * - ``+test=backpressure``
+     - Stalls on every stream, stray codec words, late program fills, delayed
+       decode results, short busy periods, a read held on ``ldpc_rd_`` at the
+       end of its vector, and counter reads during traffic
+   * - ``+test=order``
+     - A failed vector held while later vectors complete, then its status
+       bytes read and its slot released, 64 invalid pages back to back, a stray
+       decode result, a release of a slot that is not held, the completion
+       latency (``FIGURE cpl_latency_cycles``, at most 8 core cycles after the
+       last decode result), and a vector announced as a completion loads with
+       1 to 14 vectors waiting
+   * - ``+test=collisions``
+     - Eight dies on queue banks 0 and 1 with erase and read vectors, and both
+       program buffers full for one die
 
 11.3 Project checks
 -------------------
 
-Short project scripts cover what the sign-off command does not measure.
+Short project scripts in ``tests/`` cover what the sign-off command does not
+measure. ``make own-checks`` runs all six, and each fails on a missing tool,
+file or figure as well as on its limit. They are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 24 46 30
 
    * - Check
-     - Target
-   * - Insertion and skew per domain, at SS and FF
-     - Section 8, the channel clock at both rates
-   * - SLVT share
-     - At most 25% of cells
-   * - Utilization
-     - 54% at the start of placement
-   * - Floorplan and scan targets, in CI
-     - Utilization, keep-outs, pin sides, macro orientation, chains and
-       routing layers on the placed design
-   * - Scan shift simulation
-     - A pattern through each chain
-   * - Four-state reset simulation (Icarus)
-     - No control output unknown after reset
-   * - Ready/busy transition
-     - 60 ps on ``phy_rb_n`` in all modes
-   * - Rate switch simulation, RTL and final netlist
-     - No channel clock phase under 625 ps at the mux output, no lost sector
+     - Measures
+     - Limit
+   * - Rate switch simulation (``tests/switch``), on RTL and on the final
+       netlist
+     - Every high and low phase of the channel clock at the mux output in the
+       testbench's ``rate_switch`` run, and the sectors read back
+     - No phase under 625 ps, at least two switches, no vector lost, no page
+       aborted, at least one read sector checked
+   * - Four-state reset simulation (``tests/xprop``, Icarus with the kit's
+       cell models)
+     - Every control output after power-on and after a core, channel and
+       register reset alone, and each data output while its valid is high
+     - No unknown value, and ``cmd_ready`` rising after power-on and after
+       the core reset
+   * - Scan shift simulation (``tests/scan``), on the placed and stitched
+       design
+     - A pseudo-random pattern shifted through each of the eight chains
+       traced from the database
+     - Every bit out after exactly the chain length, with the traced
+       inversion, and none unknown
+   * - Clock tree figures (``tests/clock``), at SS and FF, in both functional
+       modes
+     - Insertion and skew of ``clk_core``, ``clk_chan`` and ``clk_reg`` at
+       the register clock pins
+     - Section 8 (skew 80 ps, insertion 350 ps core and 380 ps channel)
+   * - SLVT share (``tests/slvt``), on the final design
+     - SLVT cells over all standard cells, without fill, decaps and taps,
+       with the utilization printed beside it
+     - At most 25%
+   * - Ready/busy transition (``tests/ready_busy``), on the synthesized
+       netlist in each of the three modes
+     - Rise and fall transition at every ``phy_rb_n`` bit, minimum and
+       maximum, and any driving cell on it
+     - Exactly 60 ps, no driving cell
 
 The rate switch simulation has no cell delays, like the sign-off gate
 simulation. The fast clock's own phases are then 625 ps exactly, and any
 shorter phase is a switching glitch. The pulse-width check of static timing
-judges duty-cycle change along the tree. The block is flat, and no timing
-across a hierarchy needs a script of its own.
-
+judges duty-cycle change along the tree. Beside these scripts, the flow
+checks the starting utilization, keep-outs, macro pin sides and pairs, pins,
+scan chains and routing layers on the placed design, in CI. The block is
+flat, so its flat timing is the sign-off run's own, and no timing across a
+hierarchy needs a script.
 
 12 Sign-off
 ===========
@@ -879,6 +1253,8 @@ command and the project checks. The design is signed off when one such run
 gives SIGNOFF PASS and those checks pass. Until then each miss stands in
 ``signoff/pending`` with its figure.
 
-No synthesis, testbench, model or sign-off run has been made at this revision.
-The figures of sections 7 to 9 are the plan's and are replaced by measured
-ones as the runs are recorded in ``runs/``.
+The measured figures of sections 7.1 and 8 come from runs r01 and r02,
+recorded in ``runs/``, and those of section 11.1 from the model runs. The pin,
+macro and power figures of sections 6.2, 7.2 and 9 are derived, and are
+replaced by measured ones as later runs are recorded. The design is not signed
+off at this revision, and ``signoff/pending`` lists the open items.
