@@ -30,20 +30,27 @@ module nfc_cdc_fifo #(
     localparam [POINTER_BITS-1:0] LAP_FLIP = 3 << (POINTER_BITS - 2);
 
     // Unit reset states
-    localparam [1:0] UNIT_IDLE    = 2'd0;
-    localparam [1:0] UNIT_ARM     = 2'd1;
-    localparam [1:0] UNIT_REQUEST = 2'd2;
-    localparam [1:0] UNIT_RELEASE = 2'd3;
+    localparam [2:0] UNIT_IDLE    = 3'd0;
+    localparam [2:0] UNIT_ARM     = 3'd1;
+    localparam [2:0] UNIT_REQUEST = 3'd2;
+    localparam [2:0] UNIT_RELEASE = 3'd3;
+    localparam [2:0] UNIT_HOLD    = 3'd4;
 
     // A reset of either side runs a four-phase request and acknowledge with
-    // the other side. The acknowledging side clears its pointer and stays
-    // closed while it sees the request, and one edge longer through its
-    // acknowledge register. The requesting side clears its own pointer when
-    // the acknowledge arrives, never in its own reset. A pointer therefore
-    // jumps only while the side that synchronizes it is closed, and has
-    // settled before that side opens again.
+    // the other side, starting in the first cycle of the reset and running
+    // on while it is held. The acknowledging side clears its pointer when the
+    // request arrives and stays closed while it sees the request, and one
+    // edge longer through its acknowledge register. The requesting side
+    // clears its own pointer when the acknowledge arrives and stays closed
+    // until the handshake is over. A pointer therefore jumps only while the
+    // side that synchronizes it is closed, and has settled before that side
+    // opens again.
+    //
+    // A held reset waits in UNIT_HOLD after its handshake, so it runs exactly
+    // one. The pointer there is zero unless the state came up at random at
+    // power-on, and then the handshake is run again.
 
-    reg  [1:0]              write_state_q;
+    reg  [2:0]              write_state_q;
     reg                     write_request_q;
     reg                     write_acknowledge_q;
     reg                     write_busy_q;
@@ -51,7 +58,7 @@ module nfc_cdc_fifo #(
     reg  [POINTER_BITS-1:0] write_gray_q;
     reg  [WIDTH-1:0]        storage_q [0:DEPTH-1];
 
-    reg  [1:0]              read_state_q;
+    reg  [2:0]              read_state_q;
     reg                     read_request_q;
     reg                     read_acknowledge_q;
     reg                     read_busy_q;
@@ -118,6 +125,8 @@ module nfc_cdc_fifo #(
     // Write side
     // ------------------------------------------------------------------------
 
+    reg  [2:0]              write_state_next;
+    wire                    write_pointer_zero;
     wire                    write_clear;
     wire                    write_accept;
     wire [POINTER_BITS-1:0] write_binary_next;
@@ -127,8 +136,12 @@ module nfc_cdc_fifo #(
                                 || write_acknowledge_q
                                 || read_request_synced;
 
-    assign write_clear = read_request_synced
+    // Once per request and per acknowledge
+    assign write_clear = (read_request_synced && !write_acknowledge_q)
                       || (write_state_q == UNIT_REQUEST && read_acknowledge_synced);
+
+    assign write_pointer_zero = write_binary_q == {POINTER_BITS{1'b0}}
+                            && write_gray_q == {POINTER_BITS{1'b0}};
 
     assign write_full   = write_unit_reset_busy || write_gray_q == (read_gray_synced ^ LAP_FLIP);
     assign write_accept = write_push && !write_full;
@@ -136,41 +149,46 @@ module nfc_cdc_fifo #(
     assign write_binary_next = write_binary_q + 1'b1;
 
     // Unit reset sequence
+    always @(*) begin
+        write_state_next = write_state_q;
+
+        case (write_state_q)
+            UNIT_IDLE: begin
+                if (!write_reset_n)
+                    write_state_next = read_acknowledge_synced ? UNIT_ARM : UNIT_REQUEST;
+            end
+            UNIT_ARM: begin
+                if (!read_acknowledge_synced)
+                    write_state_next = UNIT_REQUEST;
+            end
+            UNIT_REQUEST: begin
+                if (read_acknowledge_synced)
+                    write_state_next = UNIT_RELEASE;
+            end
+            UNIT_RELEASE: begin
+                if (!read_acknowledge_synced)
+                    write_state_next = write_reset_n ? UNIT_IDLE : UNIT_HOLD;
+            end
+            UNIT_HOLD: begin
+                if (write_reset_n)
+                    write_state_next = UNIT_IDLE;
+                else if (!write_pointer_zero)
+                    write_state_next = UNIT_ARM;
+            end
+            default: begin
+                write_state_next = UNIT_ARM;
+            end
+        endcase
+    end
+
     always @(posedge write_clock) begin
-        if (!write_reset_n) begin
-            write_state_q   <= UNIT_ARM;
-            write_request_q <= 1'b0;
-        end else begin
-            case (write_state_q)
-                UNIT_ARM: begin
-                    if (!read_acknowledge_synced) begin
-                        write_state_q   <= UNIT_REQUEST;
-                        write_request_q <= 1'b1;
-                    end
-                end
-                UNIT_REQUEST: begin
-                    if (read_acknowledge_synced) begin
-                        write_state_q   <= UNIT_RELEASE;
-                        write_request_q <= 1'b0;
-                    end
-                end
-                UNIT_RELEASE: begin
-                    if (!read_acknowledge_synced) begin
-                        write_state_q <= UNIT_IDLE;
-                    end
-                end
-                default: ;
-            endcase
-        end
+        write_state_q   <= write_state_next;
+        write_request_q <= write_state_next == UNIT_REQUEST;
     end
 
     // Acknowledge to the read side
     always @(posedge write_clock) begin
-        if (!write_reset_n) begin
-            write_acknowledge_q <= 1'b0;
-        end else begin
-            write_acknowledge_q <= read_request_synced;
-        end
+        write_acknowledge_q <= read_request_synced;
     end
 
     // Done pulse
@@ -202,6 +220,8 @@ module nfc_cdc_fifo #(
     // Read side
     // ------------------------------------------------------------------------
 
+    reg  [2:0]              read_state_next;
+    wire                    read_pointer_zero;
     wire                    read_clear;
     wire                    read_accept;
     wire [POINTER_BITS-1:0] read_binary_next;
@@ -211,8 +231,12 @@ module nfc_cdc_fifo #(
                                || read_acknowledge_q
                                || write_request_synced;
 
-    assign read_clear = write_request_synced
+    // Once per request and per acknowledge
+    assign read_clear = (write_request_synced && !read_acknowledge_q)
                      || (read_state_q == UNIT_REQUEST && write_acknowledge_synced);
+
+    assign read_pointer_zero = read_binary_q == {POINTER_BITS{1'b0}}
+                           && read_gray_q == {POINTER_BITS{1'b0}};
 
     assign read_empty  = read_unit_reset_busy || read_gray_q == write_gray_synced;
     assign read_accept = read_pop && !read_empty;
@@ -220,41 +244,46 @@ module nfc_cdc_fifo #(
     assign read_binary_next = read_binary_q + 1'b1;
 
     // Unit reset sequence
+    always @(*) begin
+        read_state_next = read_state_q;
+
+        case (read_state_q)
+            UNIT_IDLE: begin
+                if (!read_reset_n)
+                    read_state_next = write_acknowledge_synced ? UNIT_ARM : UNIT_REQUEST;
+            end
+            UNIT_ARM: begin
+                if (!write_acknowledge_synced)
+                    read_state_next = UNIT_REQUEST;
+            end
+            UNIT_REQUEST: begin
+                if (write_acknowledge_synced)
+                    read_state_next = UNIT_RELEASE;
+            end
+            UNIT_RELEASE: begin
+                if (!write_acknowledge_synced)
+                    read_state_next = read_reset_n ? UNIT_IDLE : UNIT_HOLD;
+            end
+            UNIT_HOLD: begin
+                if (read_reset_n)
+                    read_state_next = UNIT_IDLE;
+                else if (!read_pointer_zero)
+                    read_state_next = UNIT_ARM;
+            end
+            default: begin
+                read_state_next = UNIT_ARM;
+            end
+        endcase
+    end
+
     always @(posedge read_clock) begin
-        if (!read_reset_n) begin
-            read_state_q   <= UNIT_ARM;
-            read_request_q <= 1'b0;
-        end else begin
-            case (read_state_q)
-                UNIT_ARM: begin
-                    if (!write_acknowledge_synced) begin
-                        read_state_q   <= UNIT_REQUEST;
-                        read_request_q <= 1'b1;
-                    end
-                end
-                UNIT_REQUEST: begin
-                    if (write_acknowledge_synced) begin
-                        read_state_q   <= UNIT_RELEASE;
-                        read_request_q <= 1'b0;
-                    end
-                end
-                UNIT_RELEASE: begin
-                    if (!write_acknowledge_synced) begin
-                        read_state_q <= UNIT_IDLE;
-                    end
-                end
-                default: ;
-            endcase
-        end
+        read_state_q   <= read_state_next;
+        read_request_q <= read_state_next == UNIT_REQUEST;
     end
 
     // Acknowledge to the write side
     always @(posedge read_clock) begin
-        if (!read_reset_n) begin
-            read_acknowledge_q <= 1'b0;
-        end else begin
-            read_acknowledge_q <= write_request_synced;
-        end
+        read_acknowledge_q <= write_request_synced;
     end
 
     // Done pulse

@@ -97,7 +97,11 @@ module nfc_die_sched #(
     wire unused_settings;
 
     assign unused_settings = &{1'b0, settings_t_wb[1:0], settings_busy_timeout[3:0]};
-    assign write_protect   = write_protect_q;
+
+    // The settings have no reset, so they survive a core reset alone. Write
+    // protect is forced on until the first copy after reset has landed, which
+    // keeps the pin known and safe from power-on.
+    assign write_protect = write_protect_q | ~settings_loaded;
 
     generate
         if (NUM_DIES < 16) begin : spare_rates
