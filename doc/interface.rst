@@ -375,7 +375,9 @@ in order, each in a cycle with ``phy_dq_in_valid`` high, at any latency, and
 the phase ends after the last one has returned. The block computes the CRC over
 the 1024 data bytes as received, compares it with the last two words, and
 descrambles the data words. The PHY must return all requested words and no
-others. A word returned while none is outstanding is ignored.
+others. A word returned while none is outstanding is ignored. The PHY is
+reset with the channel: when ``rst_chan_n`` is asserted it drops every word
+still due from earlier read cycles and returns none of them afterwards.
 
 The scrambler mask sequence of a sector starts from the seed, and each next
 mask is the state of a 16-bit LFSR after 16 single steps from the one before. A
@@ -430,13 +432,12 @@ first phase sends nothing on the bus. The guard and the timeout are set by
 
 ``phy_wp_n`` is the inverse of the core's copy of the write protect bit
 (``CONTROL`` [8]), which reaches it a few channel cycles after each settings
-copy (section 9.3). It is low while the channel domain is in reset. The core's
-copy is loaded by each settings copy and has no reset. From power-on until the
-first settings copy lands it is undefined, and so is ``phy_wp_n`` once the
-channel is out of reset. After a core reset alone the copy keeps its value
-from before the reset until the copy that follows the reset lands. The block
-issues programs and erases whatever the state of ``phy_wp_n``, and the die's
-status decides the outcome.
+copy (section 9.3). It is low while the channel domain is in reset. From
+power-on, and from a core reset until the settings copy that follows it lands,
+write protect is held on and ``phy_wp_n`` is low. No phase issues in that
+window, because the core opens only after the copy. The block issues programs
+and erases whatever the state of ``phy_wp_n``, and the die's status decides
+the outcome.
 
 8.5 Rate switch
 ---------------
@@ -752,8 +753,8 @@ The effect of each reset alone at the ports is given below.
        edge until the core issues again after the reset.
      - No change
    * - ``phy_wp_n``
-     - Keeps the core's copy from before the reset until the settings copy
-       after it lands (section 8.4).
+     - Low from the closing edge until the settings copy after the reset
+       lands (section 8.4).
      - Low during the reset, then the core's copy again (section 8.4).
      - No change
    * - ``phy_rate``
@@ -764,8 +765,8 @@ The effect of each reset alone at the ports is given below.
      - No change
    * - ``phy_dq_in``, ``phy_dq_in_valid``
      - Words still outstanding after the phase is cut are ignored.
-     - Ignored during the reset. Words outstanding at the reset are ignored
-       when they arrive.
+     - Ignored during the reset. The PHY drops words outstanding at the
+       reset (section 8.3).
      - No change
    * - ``phy_rb_n``
      - Watched again from the end of the reset. The first operation on each

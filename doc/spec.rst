@@ -450,9 +450,11 @@ settings copy, with a level synchronized into the register domain, and keeps
 ``cmd_ready`` low until the copy has landed and the codec flush is done. The
 die engines and phase issue also wait for that copy. The settings in the core
 have no reset, so they are undefined from power-on until the first copy lands,
-and a core reset alone keeps them until the copy after it lands. This holds
-for write protect as well (interface specification, section 8.4). A register
-reset alone sends nothing, and the core keeps the settings it runs on.
+and a core reset alone keeps them until the copy after it lands. Write
+protect is the exception: its output is forced on until the first copy after
+power-on or a core reset lands, so that ``phy_wp_n`` is never unknown and errs
+on the safe side (interface specification, section 8.4). A register reset
+alone sends nothing, and the core keeps the settings it runs on.
 
 
 3 Memories

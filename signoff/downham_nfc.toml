@@ -5,10 +5,14 @@
 include = "signoff/downham_nfc.limits.toml"
 design  = "design.json"
 
+# The flow's build folder; a second build can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
