@@ -13,7 +13,7 @@ STDCELL_MODELS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7s
 
 .PHONY: help
 help:
-	@echo "targets: lint bench model ci signoff-ci early synth floorplan place repair dplace cts route finish eco views signoff"
+	@echo "targets: lint bench model ci signoff-ci early synth floorplan place repair dplace cts route finish eco views signoff own-checks"
 
 # ----------------------------------------------------------------------------
 # RTL lint
@@ -41,7 +41,14 @@ include tests/tests.mk
 # Function checks that need only the sources
 .PHONY: signoff-ci
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# Every level from the sources to GDS, the whole sign-off run, then the
+# project's own checks on the same layout
+.PHONY: signoff
+signoff: finish views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory -k own-checks NETLIST=$(FLOW_DIR)/views/downham_nfc.v
 
 # Constraints and taps on the placed database
 .PHONY: early

@@ -12,3 +12,10 @@ unset_case_analysis [get_ports scan_mode]
 # the reset bypass muxes into every domain that no clock relation bounds, and
 # repair would chase them.
 set_false_path -from [get_ports scan_mode]
+
+# scan_en is held low in the functional modes and timed from the tester in
+# scan shift, at 10 ns. Against a functional clock its setup is no real path:
+# once the tree is built, its port delay counts from the registers' mean
+# clock arrival, and the enable tree to 8,000 scan flops then misses the core
+# period by 290 ps, which repair would chase. Its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]

@@ -23,20 +23,37 @@ foreach master $macro_masters {
 }
 
 # ----------------------------------------------------------------------------
-# Liberty at SS, 0.63 V, 100 C
+# Liberty
 # ----------------------------------------------------------------------------
-# The macros ship one typical view, which the SDC derates by 10%.
-set slow_liberty {}
-foreach flavour {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        lappend slow_liberty {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+# SS (0.63 V, 100 C) alone unless FLOW_CORNERS names more, as the stages
+# after the clock tree do for hold at FF. The macros ship one typical view,
+# which the SDC derates by 10%, so every corner reads that one. The kit has
+# a later RVT FF file of the simple cells beside the first, and the first
+# release of each file is read, as at sign-off.
+set corners SS
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set liberty {}
+    foreach flavour {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            lappend liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+        }
     }
-}
-foreach master $macro_masters {
-    lappend slow_liberty $platform_dir/lib/NLDM/$master.lib
-}
-foreach liberty $slow_liberty {
-    read_liberty $liberty
+    foreach master $macro_masters {
+        lappend liberty $platform_dir/lib/NLDM/$master.lib
+    }
+    foreach file $liberty {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner $file
+        } else {
+            read_liberty $file
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -45,13 +62,16 @@ foreach liberty $slow_liberty {
 # One mode a session. With several modes read into one session as scenes,
 # this OpenSTA gave the last mode read no clocks and reported one mode's
 # slack under another's name, so each stage runs once per mode instead.
-# For repair the functional modes get the scan inputs released.
+# For repair the functional modes get the scan inputs released. The
+# platform estimates clock wires at 51 ohm/um, while the trees route on M5
+# and above at about 19, so clock wires take M5's values.
 proc read_timing_mode {mode {release 1}} {
     read_sdc constraints/$mode.sdc
     if {$release && $mode ne "scan_shift"} {
         read_sdc constraints/flow_scan_free.sdc
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
