@@ -102,7 +102,8 @@
       "+test=full_slots",
       "+test=backpressure",
       "+test=order",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=reset_all"
     ]
   },
   "spec": "doc/spec.rst",

@@ -22,13 +22,19 @@ module nfc_tb;
   logic clk_reg      = 1'b0;
   logic clk_scan     = 1'b0;
 
+  // The core and PHY clocks stop low while scan_mode changes, as on a tester,
+  // so that every clock mux switches between two low inputs.
+  bit   park_clocks  = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     core_period_ns = core_period;
     #(0.313);
     forever begin
-      clk_core   = 1'b1;
-      core_cycle = core_cycle + 1;
+      if (park_clocks) wait (!park_clocks);
+      core_rise_ps = now_ps();
+      clk_core     = 1'b1;
+      core_cycle   = core_cycle + 1;
       #(core_period / 2.0);
       clk_core   = 1'b0;
       #(core_period / 2.0);
@@ -38,6 +44,7 @@ module nfc_tb;
   initial begin
     #(0.177);
     forever begin
+      if (park_clocks) wait (!park_clocks);
       fast_rise_ps = now_ps();
       clk_phy_fast = 1'b1;
       #(FAST_PERIOD / 2.0);
@@ -49,6 +56,7 @@ module nfc_tb;
   initial begin
     #(0.411);
     forever begin
+      if (park_clocks) wait (!park_clocks);
       slow_rise_ps = now_ps();
       clk_phy_slow = 1'b1;
       #(SLOW_PERIOD / 2.0);
@@ -60,7 +68,8 @@ module nfc_tb;
   initial begin
     #(1.093);
     forever begin
-      clk_reg = 1'b1;
+      reg_rise_ps = now_ps();
+      clk_reg     = 1'b1;
       #(REG_PERIOD / 2.0);
       clk_reg = 1'b0;
       #(REG_PERIOD / 2.0);
@@ -70,7 +79,8 @@ module nfc_tb;
   initial begin
     #(2.719);
     forever begin
-      clk_scan = 1'b1;
+      scan_rise_ps = now_ps();
+      clk_scan     = 1'b1;
       #(SCAN_PERIOD / 2.0);
       clk_scan = 1'b0;
       #(SCAN_PERIOD / 2.0);
@@ -199,6 +209,7 @@ module nfc_tb;
   nfc_tb_nand u_nand (
     .clk_phy_fast    (clk_phy_fast),
     .clk_phy_slow    (clk_phy_slow),
+    .rst_chan_n      (rst_chan_n),
     .phy_dq_out      (phy_dq_out),
     .phy_dq_oe       (phy_dq_oe),
     .phy_cle         (phy_cle),
@@ -262,8 +273,12 @@ module nfc_tb;
     .cpl_data  (cpl_data)
   );
 
+  // The register master follows the clock that the block's register domain
+  // runs on, which is clk_scan in scan mode.
+  wire reg_master_clock = scan_mode ? clk_scan : clk_reg;
+
   nfc_tb_reg_driver u_reg (
-    .clk_reg    (clk_reg),
+    .clk_reg    (reg_master_clock),
     .rst_core_n (rst_core_n),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
@@ -295,6 +310,30 @@ module nfc_tb;
 
   always @(core_sync2) core_open = core_sync2;
   always @(reg_sync2) reg_open = reg_sync2;
+
+  // ==========================================================================
+  // Output edges
+  // ==========================================================================
+  // An output may move only at a rising edge of its own domain's clock, also
+  // when a reset input falls between edges. Scan mode puts every domain on
+  // clk_scan. The channel strobes are checked by the bus monitor.
+  function automatic bit at_edge(longint rise);
+    longint now;
+    now = now_ps();
+    return scan_mode ? now == scan_rise_ps : now == rise;
+  endfunction
+
+  always @(cmd_ready or cpl_valid or cpl_data or ldpc_wr_req_valid or ldpc_wr_req_tag or ldpc_wr_ready or
+           ldpc_rd_valid or ldpc_rd_data or ldpc_rd_tag or ldpc_rd_last or ldpc_rd_crc_err or ldpc_res_ready or
+           ldpc_flush_req)
+    if (checks_on && !at_edge(core_rise_ps)) fail("a core-domain output moved between clk_core edges");
+
+  always @(reg_ack or reg_rdata)
+    if (checks_on && !at_edge(reg_rise_ps)) fail("reg_ack or reg_rdata moved between clk_reg edges");
+
+  always @(phy_wp_n or phy_rate)
+    if (checks_on && !channel_quiet && !(at_edge(fast_rise_ps) || at_edge(slow_rise_ps)))
+      fail($sformatf("phy_wp_n %0d or phy_rate %0d moved off every PHY clock edge", phy_wp_n, phy_rate));
 
   // ==========================================================================
   // Run state
@@ -462,6 +501,18 @@ module nfc_tb;
     settings_landed(old_core);
   endtask
 
+  // Written while idle, so no phase can still run with the old wait
+  task automatic set_bus_wait(input int value);
+    settings_t old_core;
+    bit        idle;
+    idle     = traffic_idle();
+    old_core = core_settings;
+    u_reg.write(REG_BUS_WAIT, value);
+    reg_settings.bus_wait = value;
+    settings_landed(old_core);
+    if (idle) window_end_ns = $realtime;
+  endtask
+
   task automatic set_write_protect(input bit protect);
     settings_t old_core;
     old_core = core_settings;
@@ -618,6 +669,7 @@ module nfc_tb;
   // A header not yet taken is offered again from the first cycle after the
   // reset; everything the core had taken is gone.
   task automatic forget_core();
+    int vector;
     for (int v = vectors.size() - 1; v >= 0; v--) begin
       if (vectors[v].state == V_SENDING) begin
         vectors[v].state = V_NEW;
@@ -632,20 +684,46 @@ module nfc_tb;
     releases_in_offer = 0;
     clear_statistics();
     core_settings     = reg_settings;
+
+    // vectors still to be sent run with the settings the core copies now
+    foreach (submit_queue[i]) begin
+      vector = submit_queue[i];
+      for (int p = 0; p < vectors[vector].count; p++) pages[vectors[vector].first + p].sectors = core_settings.sectors;
+    end
   endtask
+
+  // Offset of a reset edge after a clock edge
+  function automatic real edge_offset(real period, real usual);
+    if (!reset_anywhere) return usual;
+    return period * (0.03 + 0.94 * real'(random_below(1000)) / 1000.0);
+  endfunction
 
   task automatic core_reset(input int cycles);
     @(posedge clk_core);
-    #(core_period * 0.37);
+    #(edge_offset(core_period, core_period * 0.37));
+    core_reset_now(cycles);
+  endtask
+
+  function automatic void core_reset_falls();
+    real now;
+    now = $realtime;
+    if (header_taken) core_fall_ns = now;
+    header_taken   = 0;
+    core_reset_low = 1;
+  endfunction
+
+  task automatic core_reset_now(input int cycles);
     rst_core_n       = 1'b0;
     lenient_until_ps = now_ps() + longint'(cycles * core_period * 1000.0) + 2_000_000;
+    core_reset_falls();
     note("rst_core_n asserted");
     repeat (cycles) @(posedge clk_core);
-    #(core_period * 0.41);
+    #(edge_offset(core_period, core_period * 0.41));
     core_resets++;
     forget_core();
-    host_restart = 1;
-    rst_core_n   = 1'b1;
+    host_restart   = 1;
+    rst_core_n     = 1'b1;
+    core_reset_low = 0;
     note("rst_core_n released");
   endtask
 
@@ -656,11 +734,15 @@ module nfc_tb;
   task automatic chan_reset(input int cycles);
     if (phy_rate) begin
       @(posedge clk_phy_slow);
-      #(1.13);
+      #(edge_offset(SLOW_PERIOD, 1.13));
     end else begin
       @(posedge clk_phy_fast);
-      #(0.43);
+      #(edge_offset(FAST_PERIOD, 0.43));
     end
+    chan_reset_now(cycles);
+  endtask
+
+  task automatic chan_reset_now(input int cycles);
     mark_reset_hit();
     rst_chan_n       = 1'b0;
     lenient_until_ps = now_ps() + 2_000_000;
@@ -670,7 +752,7 @@ module nfc_tb;
       if (phy_rate) @(posedge clk_phy_slow);
       else @(posedge clk_phy_fast);
     end
-    #(phy_rate ? 1.21 : 0.39);
+    #(phy_rate ? edge_offset(SLOW_PERIOD, 1.21) : edge_offset(FAST_PERIOD, 0.39));
     mark_reset_hit();
     rst_chan_n       = 1'b1;
     lenient_until_ps = now_ps() + 2_000_000;
@@ -679,14 +761,61 @@ module nfc_tb;
 
   task automatic reg_reset(input int cycles);
     @(posedge clk_reg);
-    #(3.7);
+    #(edge_offset(REG_PERIOD, 3.7));
     rst_reg_n = 1'b0;
     note("rst_reg_n asserted");
     repeat (cycles) @(posedge clk_reg);
-    #(4.1);
+    #(edge_offset(REG_PERIOD, 4.1));
     rst_reg_n    = 1'b1;
     reg_settings = reset_settings();
     note("rst_reg_n released");
+  endtask
+
+  // All three resets together, under the power-on rule: rst_chan_n is
+  // released last, at least 20 ns after the first of the other two. The
+  // channel clock stops while the mux is reset, so the channel outputs are
+  // not judged until it has run again.
+  task automatic all_reset();
+    int  start;
+    real gap;
+    mark_reset_hit();
+    channel_quiet    = 1;
+    lenient_until_ps = now_ps() + 4_000_000;
+    start            = random_below(3);
+    for (int k = 0; k < 3; k++) begin
+      case ((start + k) % 3)
+        0: begin
+          rst_core_n = 1'b0;
+          core_reset_falls();
+        end
+        1:       rst_chan_n = 1'b0;
+        default: rst_reg_n  = 1'b0;
+      endcase
+      #(real'(random_below(3000)) / 1000.0);
+    end
+    note("all three resets asserted");
+    #(30.0 + real'(random_below(20000)) / 1000.0);
+
+    reg_settings = reset_settings();
+    core_resets++;
+    forget_core();
+    host_restart = 1;
+    gap          = real'(random_below(15000)) / 1000.0;
+    core_reset_low = 0;
+    if (chance(50)) begin
+      rst_core_n = 1'b1;
+      #(gap);
+      rst_reg_n  = 1'b1;
+    end else begin
+      rst_reg_n  = 1'b1;
+      #(gap);
+      rst_core_n = 1'b1;
+    end
+    #(21.0 - gap + real'(random_below(10000)) / 1000.0);
+    rst_chan_n = 1'b1;
+    note("all three resets released");
+    #(200.0);
+    channel_quiet = 0;
   endtask
 
   // ==========================================================================
@@ -698,6 +827,9 @@ module nfc_tb;
   localparam int AT_PROGRAM_FILL     = 3;
   localparam int AT_COMPAT_DATA_OUT  = 4;
   localparam int AT_DATA_OUT         = 5;
+  localparam int AT_READ_STREAM      = 6;
+  localparam int AT_DATA_IN          = 7;
+  localparam int AT_FILL_BEHIND      = 8;
 
   function automatic bit die_busy_with(int opcode);
     for (int d = 0; d < NUM_DIES; d++) begin
@@ -711,6 +843,14 @@ module nfc_tb;
       if (u_nand.mode[d] == mode && u_nand.word_index[d] > 60 && u_nand.word_index[d] < 400) return 1;
     end
     return 0;
+  endfunction
+
+  // The codec fills the next sector of a die whose data-in phase is on the bus
+  function automatic bit fill_behind_data_in();
+    int id;
+    if (u_codec.request_tag.size() == 0 || u_codec.fill_index < 4) return 0;
+    id = u_codec.request_page[0];
+    return u_nand.mode[pages[id].die] == NAND_DATA_IN && u_nand.word_index[pages[id].die] < 400;
   endfunction
 
   task automatic wait_streams_offered(input real limit_ns);
@@ -735,6 +875,9 @@ module nfc_tb;
         AT_PROGRAM_FILL:    seen = u_codec.fill_index > 20 && u_codec.fill_index < 100;
         AT_COMPAT_DATA_OUT: seen = phy_rate && phy_ce_n != '1 && data_phase_mid(NAND_DATA_OUT);
         AT_DATA_OUT:        seen = data_phase_mid(NAND_DATA_OUT);
+        AT_READ_STREAM:     seen = u_codec.sector_words > 8 && u_codec.sector_words < 120;
+        AT_DATA_IN:         seen = data_phase_mid(NAND_DATA_IN);
+        AT_FILL_BEHIND:     seen = fill_behind_data_in();
         default: seen = 1;
       endcase
     end
@@ -746,6 +889,41 @@ module nfc_tb;
   // ==========================================================================
   task automatic wait_accepted(input int vector);
     while (vectors[vector].state == V_NEW || vectors[vector].state == V_SENDING) @(posedge clk_core);
+  endtask
+
+  function automatic int invalid_vector(int die);
+    void'(vector_begin(OP_INVALID));
+    vector_page(die, fresh_row(die));
+    return vector_end();
+  endfunction
+
+  // A falling edge at which some core stream moves a word
+  task automatic wait_core_transfer(input real limit_ns);
+    real start;
+    start = $realtime;
+    do @(negedge clk_core);
+    while (!(cmd_valid && cmd_ready) && !(ldpc_rd_valid && ldpc_rd_ready) && !(ldpc_wr_valid && ldpc_wr_ready) &&
+           $realtime - start < limit_ns);
+  endtask
+
+  // The end of the next bus phase: a chip enable falls and all are high again
+  task automatic wait_phase_end();
+    wait (phy_ce_n != '1);
+    wait (phy_ce_n == '1);
+  endtask
+
+  // Both muxes switch while the core and PHY clocks are parked low and
+  // clk_scan and clk_reg are low as well. The negative edge of clk_scan
+  // falls 1.6 ns after that of clk_reg, and clk_reg rises 3.4 ns later.
+  task automatic set_scan_mode(input bit mode);
+    park_clocks = 1'b1;
+    wait_ns(5.0);
+    @(negedge clk_scan);
+    #(0.5);
+    scan_mode = mode;
+    #(1.0);
+    if (!mode) park_clocks = 1'b0;
+    note(mode ? "scan_mode set, clk_scan drives every domain" : "scan_mode cleared");
   endtask
 
   task automatic test_workload();
@@ -778,9 +956,17 @@ module nfc_tb;
     void'(read_again(program_a));
     wait_idle(100000.0);
     check_statistics();
+
+    note("compat: BUS_WAIT written alone");
+    set_bus_wait(96);
+    program_a = program_vector(16'h0030, 1);
+    void'(read_again(program_a));
+    wait_idle(100000.0);
+    check_statistics();
   endtask
 
   task automatic test_rate_switch();
+    int vector;
     int program_a;
     int program_b;
     int program_c;
@@ -802,6 +988,58 @@ module nfc_tb;
     void'(read_again(program_b));
     void'(read_again(program_c));
     wait_idle(200000.0);
+    check_statistics();
+
+    // Read words come back 40 channel cycles late, so the last phase of a
+    // rate group is still open when the other group's work is waiting.
+    note("rate switch: other-rate work pending while the last read returns its words");
+    configure(1, 16'h000A, 96, 24'hFF_FFFF, 16);
+    phy_latency = 40;
+    tbers_ns    = 700.0;
+    for (int k = 0; k < 4; k++) begin
+      void'(read_factory(16'h000F, 1));
+      void'(erase_vector((k % 2 == 0) ? 16'h000A : 16'h0005, 1));
+    end
+    wait_idle(100000.0);
+    phy_latency = 3;
+    check_statistics();
+
+    // A channel reset is held for 16 cycles here, because the channel domain
+    // only sees it once the clock runs again after the switch.
+    note("rate switch: core and channel resets inside switches");
+    configure(1, 16'h0002, 96, 24'hFF_FFFF, 16);
+    reset_anywhere   = 1;
+    chan_reset_grace = 16;
+    for (int k = 0; k < 9; k++) begin
+      vector = erase_vector(16'h0003, 1);
+      wait_accepted(vector);
+      wait_phase_end();
+      wait_ns(real'(random_below(40000)) / 1000.0);
+      if (k % 3 == 2) chan_reset(16);
+      else core_reset(3 + random_below(3));
+      wait_idle(20000.0);
+    end
+    reset_anywhere   = 0;
+    chan_reset_grace = 0;
+    program_a = program_vector(16'h0003, 1);
+    void'(read_again(program_a));
+    wait_idle(40000.0);
+    check_statistics();
+
+    note("rate switch: write protect through clk_scan in scan mode");
+    set_scan_mode(1);
+    set_write_protect(1);
+    set_write_protect(0);
+
+    // With the core on clk_scan a settings copy takes several register
+    // cycles, and a counter read right behind it must still get its own
+    // answer.
+    u_reg.write(REG_BUS_WAIT, reg_settings.bus_wait);
+    check_statistics();
+    set_scan_mode(0);
+    program_a = program_vector(16'h00FF, 1);
+    void'(read_again(program_a));
+    wait_idle(60000.0);
     check_statistics();
   endtask
 
@@ -863,6 +1101,57 @@ module nfc_tb;
     core_reset(5);
     wait_idle(100000.0);
     check_statistics();
+
+    // The register block asks for a settings copy while the core is still in
+    // reset, and a counter read waits behind it for the whole reset.
+    note("core reset: 16 sectors and die 5 at compatibility rate kept through a long reset");
+    configure(16, 16'h0020, 96, 24'hFF_FFFF, 16);
+    fork
+      begin
+        wait (!rst_core_n);
+        wait_ns(60.0);
+        u_reg.read(REG_DIE_COUNT_A + 4, value);
+      end
+    join_none
+    core_reset(300);
+    u_reg.expect_read(REG_CONTROL, 15, "CONTROL after a core reset");
+    u_reg.expect_read(REG_DIE_RATE, 16'h0020, "DIE_RATE after a core reset");
+    program_a = one_die_vector(OP_PROGRAM, 5, 1);
+    void'(read_again(program_a));
+    wait_idle(100000.0);
+    if (pages[vectors[program_a].first].bus_sectors != 16'hFFFF)
+      fail($sformatf("program after a core reset moved sectors %04h, expected all 16", pages[vectors[program_a].first].bus_sectors));
+    check_statistics();
+
+    note("core reset: the codec still sends old words of slot 0, page 0, sector 0");
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 32);
+    replay_stale = 1;
+    program_a    = one_die_vector(OP_PROGRAM, 2, 1);
+    wait_condition(AT_PROGRAM_FILL, 20000.0, "a program fill");
+    if (u_codec.request_tag.size() == 0 || u_codec.request_tag[0] != 0)
+      fail("the open program request is not slot 0, page 0, sector 0");
+    core_reset(5);
+    program_b = one_die_vector(OP_PROGRAM, 2, 1);
+    void'(read_again(program_b));
+    wait_idle(60000.0);
+    replay_stale = 0;
+    if (vectors[program_b].slot != 0) fail($sformatf("the vector after the reset took slot %0d, not 0", vectors[program_b].slot));
+    check_statistics();
+
+    // The die may keep ready/busy high for tWB after D0h, so the first
+    // operation after the reset must not take that for ready.
+    note("core reset: right after an erase confirm, with new work for that die");
+    twb_model_full = 1;
+    for (int k = 0; k < 3; k++) begin
+      program_a = one_die_vector(OP_ERASE, 4 + k, 1);
+      wait_accepted(program_a);
+      wait_phase_end();
+      core_reset(3);
+      void'(one_die_vector(OP_READ, 4 + k, 1));
+      wait_idle(20000.0);
+    end
+    twb_model_full = 0;
+    check_statistics();
   endtask
 
   task automatic test_reset_chan();
@@ -893,6 +1182,17 @@ module nfc_tb;
     chan_reset(5);
     wait_idle(60000.0);
 
+    // Slow fills keep a buffer filling while other dies wait for one
+    // Both program buffers belong to one die, so the other dies wait for a
+    // buffer when its page is aborted.
+    note("channel reset: while a die's next sector fills behind its data-in phase");
+    for (int k = 0; k < 3; k++) begin
+      void'(program_vector(16'h0007 << (4 * k), 1));
+      wait_condition(AT_FILL_BEHIND, 20000.0, "a fill behind a data-in phase");
+      chan_reset(4 + k);
+      wait_idle(100000.0);
+    end
+
     note("channel reset: at compatibility rate");
     program_a = program_vector(16'h000F, 1);
     void'(read_factory(16'h000F, 1));
@@ -916,6 +1216,58 @@ module nfc_tb;
     program_a = program_vector(16'h0F0F, 1);
     void'(read_again(program_a));
     wait_idle(100000.0);
+    check_statistics();
+
+    note("channel reset: 16 sectors and die 5 at compatibility rate kept");
+    configure(16, 16'h0020, 96, 24'hFF_FFFF, 16);
+    chan_reset(6);
+    program_a = one_die_vector(OP_PROGRAM, 5, 1);
+    void'(read_again(program_a));
+    wait_idle(100000.0);
+    if (pages[vectors[program_a].first].bus_sectors != 16'hFFFF)
+      fail($sformatf("program after a channel reset moved sectors %04h, expected all 16", pages[vectors[program_a].first].bus_sectors));
+
+    // Decode failures on later sectors show whether the results still meet
+    // their own sectors after the reset.
+    note("channel reset: while a read sector streams to the codec with ldpc_rd_ready throttled");
+    configure(2, 16'h0000, 96, 24'hFF_FFFF, 32);
+    stall_percent = 60;
+    for (int k = 0; k < 3; k++) begin
+      plan_decode_fail[sector_key(3 + k, next_row[3 + k] + 1, 1)] = 1;
+      plan_decode_fail[sector_key(12 - k, next_row[12 - k] + 1, 0)] = 1;
+      void'(read_factory(16'h1C38, 1));
+      wait_condition(AT_READ_STREAM, 40000.0, "a read sector on ldpc_rd_");
+      chan_reset(4 + k);
+      wait_idle(100000.0);
+    end
+    stall_percent = 0;
+    check_statistics();
+
+    // Only the chip reset of all three ports resets the clock mux
+    note("channel reset: together with a core reset at compatibility rate, the rate is kept");
+    configure(1, 16'hFFFF, 96, 24'hFF_FFFF, 16);
+    program_a = program_vector(16'h000F, 1);
+    wait_idle(40000.0);
+    if (phy_rate !== 1'b1) fail("phy_rate low with every die at compatibility rate");
+    fork
+      begin
+        rst_chan_n = 1'b0;
+        note("rst_chan_n asserted with rst_core_n");
+        core_reset_now(20);
+        wait_ns(15.0);
+        rst_chan_n = 1'b1;
+        note("rst_chan_n released");
+      end
+    join_none
+    for (int c = 0; c < 200; c++) begin
+      @(posedge clk_phy_slow);
+      if (phy_rate !== 1'b1) begin
+        fail("phy_rate left the compatibility rate through a core and channel reset");
+        break;
+      end
+    end
+    void'(read_again(program_a));
+    wait_idle(40000.0);
     check_statistics();
   endtask
 
@@ -965,6 +1317,83 @@ module nfc_tb;
     void'(read_again(program_a));
     wait_idle(100000.0);
     check_statistics();
+
+    note("register reset: each reset between edges with transfers moving");
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 16);
+    reset_anywhere = 1;
+    for (int k = 0; k < 6; k++) begin
+      program_a = program_vector(16'h0303, 1);
+      void'(read_again(program_a));
+      void'(read_factory(16'h3030, 2));
+      wait_ns(real'(random_below(3000)));
+      case (k % 3)
+        0: begin
+          if (k == 3) wait_condition(AT_DATA_IN, 40000.0, "a data-in phase");
+          else wait_core_transfer(20000.0);
+          core_reset(3 + random_below(4));
+        end
+        1: begin
+          wait_condition(AT_DATA_OUT, 40000.0, "a data-out phase");
+          chan_reset(3 + random_below(4));
+        end
+        default: begin
+          fork
+            u_reg.read(REG_DIE_COUNT_A + 4 * random_below(NUM_DIES), value);
+          join_none
+          wait_ns(real'(random_below(40000)) / 1000.0);
+          reg_reset(3 + random_below(3));
+        end
+      endcase
+      wait_idle(150000.0);
+      if (k % 3 == 2) configure(1, 16'h0000, 96, 24'hFF_FFFF, 16);
+    end
+    reset_anywhere = 0;
+    check_statistics();
+
+    // The register block cannot answer the core's copy request while it is
+    // in reset, so the core must stay closed until the register reset ends.
+    note("register reset: a core reset inside a register reset, intake waits for the copy");
+    @(posedge clk_reg);
+    #(3.7);
+    rst_reg_n    = 1'b0;
+    reg_settings = reset_settings();
+    note("rst_reg_n asserted");
+    core_reset(5);
+    for (int c = 0; c < 800; c++) begin
+      @(negedge clk_core);
+      if (cmd_ready) begin
+        fail("cmd_ready high after a core reset while the register block is still in reset");
+        break;
+      end
+    end
+    @(posedge clk_reg);
+    #(4.1);
+    rst_reg_n = 1'b1;
+    note("rst_reg_n released");
+    program_a = one_die_vector(OP_PROGRAM, 2, 1);
+    void'(read_again(program_a));
+    wait_idle(40000.0);
+    check_statistics();
+
+    // Slot 0 page 0 holds 80h and slot 1 page 0 holds C1h. The settings copy
+    // after the core reset carries CONTROL in its address field, which must
+    // not replace the address of the read waiting behind it.
+    note("register reset: a status byte read in flight across a core reset");
+    configure(2, 16'h0000, 96, 24'hFF_FFFF, 16);
+    program_a = read_factory(16'h0001, 1);
+    value     = invalid_vector(1);
+    wait_idle(40000.0);
+    if (vectors[program_a].slot != 0 || vectors[value].slot != 1)
+      fail($sformatf("slots %0d and %0d taken, expected 0 and 1", vectors[program_a].slot, vectors[value].slot));
+    u_reg.write(REG_STATUS_SELECT, 0);
+    fork
+      begin
+        wait_ns(15.0);
+        core_reset(5);
+      end
+    join_none
+    u_reg.expect_read(REG_STATUS_BYTE, 8'h80, "STATUS_BYTE of slot 0 page 0 across a core reset");
+    wait_idle(20000.0);
   endtask
 
   task automatic test_errors();
@@ -1031,6 +1460,12 @@ module nfc_tb;
     wait_idle(60000.0);
     set_write_protect(0);
     check_statistics();
+
+    note("errors: busy timeout on every die");
+    stuck_all = 1;
+    void'(read_factory(16'hFFFF, 1));
+    wait_idle(30000.0);
+    check_statistics();
   endtask
 
   task automatic test_full_slots();
@@ -1040,17 +1475,22 @@ module nfc_tb;
     configure(1, 16'h0000, 96, 24'hFF_FFFF, 32);
     note("full slots: 18 pages on die 0, then work for other dies");
     queue_vector = one_die_vector(OP_READ, 0, 18);
-    spread       = read_factory(16'h01FE, 1);
+    spread       = read_factory(16'h01FF, 1);
     wait_ns(8000.0);
     for (int p = 0; p < vectors[spread].count; p++) begin
       id = vectors[spread].first + p;
-      if (pages[id].progress < P_FINISHED)
+      if (pages[id].die != 0 && pages[id].progress < P_FINISHED)
         fail($sformatf("die %0d not served while die 0 has a full queue", pages[id].die));
     end
     if (pages[vectors[queue_vector].first + 17].progress != P_QUEUED) fail("die 0 finished early; its queue was never full");
 
+    // Opcodes change from slot to slot, so a slot that takes a later
+    // vector's opcode shows in its completion.
     note("full slots: every slot taken with work on die 0");
-    for (int v = 0; v < 14; v++) void'(one_die_vector(OP_READ, 0, 1));
+    for (int v = 0; v < 14; v++) begin
+      if (v % 3 == 0) plan_flip[sector_key(0, next_row[0] + 1, 0)] = 300 * 16 + v;
+      void'(one_die_vector((v % 3 == 0) ? OP_READ : (v % 3 == 1) ? OP_PROGRAM : OP_ERASE, 0, 1));
+    end
     void'(read_factory(16'h0200, 1));
     wait_ns(2000.0);
     if (slots_used() != SLOTS) fail($sformatf("%0d slots in use, expected all %0d", slots_used(), SLOTS));
@@ -1139,6 +1579,25 @@ module nfc_tb;
     check_latency = 0;
     $display("FIGURE cpl_latency_cycles %0d", latency_seen);
 
+    // One to fourteen vectors wait in the order list, and one more is
+    // announced in or next to the cycle in which cpl_ready lets the next
+    // completion load.
+    note("order: a vector announced as a completion loads, 1 to 14 waiting");
+    for (int waiting = 1; waiting < 15; waiting++) begin
+      hold_cpl = 1;
+      for (int v = 0; v <= waiting; v++) vector = invalid_vector(v);
+      wait_accepted(vector);
+      wait_ns(400.0);
+      vector = invalid_vector(8);
+      while (vectors[vector].state != V_ACCEPTED || u_host.sending >= 0) @(posedge clk_core);
+      hold_cpl = 0;
+      @(posedge clk_core);
+      hold_cpl = 1;
+      wait_ns(50.0);
+      hold_cpl = 0;
+      wait_idle(20000.0);
+    end
+
     note("order: status bytes of a released slot");
     single = read_factory(16'h0003, 1);
     wait_idle(20000.0);
@@ -1167,6 +1626,90 @@ module nfc_tb;
     end
     wait_idle(200000.0);
     silent_percent = 0;
+    check_statistics();
+
+    // Die 0 runs at compatibility rate, so its data-in phases wait while the
+    // full-rate reads have phases ready. Both its program buffers fill in the
+    // meantime, and its sectors must still go out in order.
+    note("collisions: both program buffers full for one die");
+    configure(4, 16'h0001, 96, 24'hFF_FFFF, 128);
+    twb_model_full = 0;
+    void'(read_factory(16'h001E, 1));
+    wait_ns(1500.0);
+    void'(one_die_vector(OP_PROGRAM, 0, 1));
+    wait_idle(100000.0);
+    check_statistics();
+  endtask
+
+  task automatic test_reset_all();
+    int program_a;
+    int vector;
+    reset_anywhere = 1;
+    tbers_ns       = 600.0;
+
+    note("all resets: together in mid-traffic");
+    for (int k = 0; k < 2; k++) begin
+      configure(1, 16'h00F0, 96, 24'hFF_FFFF, 16);
+      program_a = program_vector(16'h0FF0, 1);
+      void'(read_factory(16'hF00F, 1));
+      wait_ns(1000.0 + real'(random_below(3000)));
+      all_reset();
+      check_reset_values();
+      wait_idle(100000.0);
+    end
+    program_a = program_vector(16'h0081, 1);
+    void'(read_again(program_a));
+    wait_idle(100000.0);
+    check_statistics();
+
+    // Each reset waits until the crossings have finished the unit reset of
+    // the one before, so that only the flush handshake is hit.
+    note("all resets: core resets inside the codec flush handshake");
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 16);
+    flush_ack_delay  = 40;
+    flush_drop_delay = 40;
+    core_reset(4);
+    wait (ldpc_flush_req);
+    repeat (30 + random_below(8)) @(posedge clk_core);
+    core_reset(4);
+    wait (ldpc_flush_req && ldpc_flush_ack);
+    core_reset(4);
+    wait (!ldpc_flush_req && ldpc_flush_ack);
+    repeat (random_below(30)) @(posedge clk_core);
+    core_reset(4);
+    flush_ack_delay  = 0;
+    flush_drop_delay = 0;
+    program_a = program_vector(16'h0F0F, 1);
+    void'(read_again(program_a));
+    wait_idle(60000.0);
+
+    // The second reset falls while the crossings still run the unit reset of
+    // the first, at either rate. Nothing from before the first may reach the
+    // bus or the core afterwards.
+    note("all resets: a second core reset inside the crossing reset of the first");
+    for (int k = 0; k < 12; k++) begin
+      if (k % 6 == 0) configure(1, (k < 6) ? 16'h0000 : 16'hFFFF, 96, 24'hFF_FFFF, 16);
+      vector = program_vector(16'h000F, 1);
+      wait_accepted(vector);
+      wait_ns(1200.0);
+      core_reset(40);
+      wait_ns(0.5 + 1.5 * real'(k % 6));
+      core_reset_now(3);
+      wait_idle(20000.0);
+    end
+
+    note("all resets: a second channel reset inside the crossing reset of the first");
+    for (int k = 0; k < 6; k++) begin
+      if (k % 3 == 0) configure(1, (k < 3) ? 16'h0000 : 16'hFFFF, 96, 24'hFF_FFFF, 16);
+      vector = program_vector(16'h0003, 1);
+      void'(read_again(vector));
+      wait_accepted(vector);
+      wait_ns(1200.0);
+      chan_reset(8);
+      wait_ns(0.5 + 2.5 * real'(k % 3));
+      chan_reset_now(3);
+      wait_idle(60000.0);
+    end
     check_statistics();
   endtask
 
@@ -1231,7 +1774,7 @@ module nfc_tb;
     wait (test_start);
     case (test_name)
       "workload", "compat", "rate_switch", "reset_core", "reset_chan", "reset_reg",
-      "errors", "full_slots", "backpressure", "order", "collisions": ;
+      "errors", "full_slots", "backpressure", "order", "collisions", "reset_all": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1;
@@ -1250,6 +1793,7 @@ module nfc_tb;
   initial begin wait (test_start); if (test_name == "backpressure") begin test_backpressure(); test_done = 1; end end
   initial begin wait (test_start); if (test_name == "order")        begin test_order();        test_done = 1; end end
   initial begin wait (test_start); if (test_name == "collisions")   begin test_collisions();   test_done = 1; end end
+  initial begin wait (test_start); if (test_name == "reset_all")    begin test_reset_all();    test_done = 1; end end
 
   // ==========================================================================
   // Watchdog

@@ -40,7 +40,8 @@ module nfc_tb_bus_monitor
   // ==========================================================================
   // Per-cycle checks
   // ==========================================================================
-  localparam int CORE_RESET_IDLE = 40;   // channel cycles to cut a phase after a core reset
+  localparam int  CORE_RESET_IDLE = 40;     // channel cycles to cut a phase after a core reset
+  localparam real QUIET_AFTER_NS  = 30.0;   // latest start of a phase popped before a core reset
 
   longint              cycle          = 0;
   int                  last_low       = 0;
@@ -49,6 +50,8 @@ module nfc_tb_bus_monitor
   longint              rate_changed   = -100;
   bit                  last_rate      = 1'b0;
   bit                  last_idle      = 1'b1;
+  int                  last_start_low = 0;
+  int                  reset_cycles   = 0;
   logic [7:0]          phase_command  [NUM_DIES] = '{default: 8'h00};
   longint              first_data     [NUM_DIES] = '{default: 0};
   longint              last_data      [NUM_DIES] = '{default: 0};
@@ -82,7 +85,7 @@ module nfc_tb_bus_monitor
     end
     strobe = phy_we || phy_re || phy_cle || phy_ale;
     idle   = (low == 0) && !strobe && !phy_dq_oe;
-    if (!checks_on) begin
+    if (!checks_on || channel_quiet) begin
       last_rate = phy_rate;
       last_idle = idle;
       return;
@@ -110,8 +113,9 @@ module nfc_tb_bus_monitor
     last_idle = idle;
 
     // resets
-    if (!chan_sync2 && !idle) fail("channel outputs active while the channel is in reset");
-    if (!chan_sync2 && phy_wp_n) fail("phy_wp_n high while the channel is in reset");
+    reset_cycles = chan_sync2 ? 0 : reset_cycles + 1;
+    if (reset_cycles > chan_reset_grace && !idle) fail("channel outputs active while the channel is in reset");
+    if (reset_cycles > chan_reset_grace && phy_wp_n) fail("phy_wp_n high while the channel is in reset");
     if (!rst_core_n) begin
       if (core_low_since < 0) core_low_since = cycle;
       if (cycle - core_low_since > CORE_RESET_IDLE && !idle)
@@ -119,6 +123,13 @@ module nfc_tb_bus_monitor
     end else begin
       core_low_since = -1;
     end
+
+    // The channel may still start a phase popped before the core reset reached
+    // it. Later, with no command taken since, a phase can only be a stale
+    // descriptor.
+    if (low == 1 && last_start_low == 0 && !header_taken && $realtime > core_fall_ns + QUIET_AFTER_NS)
+      fail($sformatf("die %0d: phase started %0.1f ns after a core reset with no command taken since", die, $realtime - core_fall_ns));
+    last_start_low = low;
 
     // data phases
     if (low == 1) begin
@@ -147,7 +158,7 @@ module nfc_tb_bus_monitor
     longint wanted;
     now    = now_ps();
     wanted = phy_rate ? slow_rise_ps : fast_rise_ps;
-    if (checks_on && now != wanted && !(cycle - rate_changed < 4 && (now == fast_rise_ps || now == slow_rise_ps)))
+    if (checks_on && !channel_quiet && now != wanted && !(cycle - rate_changed < 4 && (now == fast_rise_ps || now == slow_rise_ps)))
       fail($sformatf("channel output moved off the %s clock edge", phy_rate ? "slow" : "fast"));
   end
 

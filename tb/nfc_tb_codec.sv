@@ -42,6 +42,10 @@ module nfc_tb_codec
   int            stale_words     = 0;
   int            extra_tag       = -1;
   bit            offer_stray     = 0;
+  int            replay_tag      = -1;
+  int            replay_page     = -1;
+  int            replay_index    = 0;
+  bit            offer_replay    = 0;
 
   // read sector being received
   int            sector_page     = -1;
@@ -130,8 +134,10 @@ module nfc_tb_codec
       if (last_flush_ack) flush_done = 1;
       else if (checks_on) fail("ldpc_flush_req dropped before ldpc_flush_ack");
     end
+    // The request is judged against the acknowledge the block saw at the edge
+    // that raised it, because this model answers within the same cycle.
     if (checks_on && core_open) begin
-      if (ldpc_flush_req && !last_flush_req && ldpc_flush_ack) fail("ldpc_flush_req raised while ldpc_flush_ack is high");
+      if (ldpc_flush_req && !last_flush_req && last_flush_ack) fail("ldpc_flush_req raised while ldpc_flush_ack is high");
       ack_cycles = (ldpc_flush_ack && ldpc_flush_req) ? ack_cycles + 1 : 0;
       if (ack_cycles == 3) fail("ldpc_flush_req still high two core cycles after ldpc_flush_ack");
       if (!flush_done && (ldpc_wr_req_valid || ldpc_rd_valid)) fail("codec stream offered before the codec flush completed");
@@ -212,10 +218,12 @@ module nfc_tb_codec
         end
       end
       if (stale_words > 0) stale_words--;
+      if (offer_replay) replay_index++;
       ldpc_wr_valid = 1'b0;
     end
     if (ldpc_wr_valid) return;
-    offer_stray = 0;
+    offer_stray  = 0;
+    offer_replay = 0;
 
     // stale words go out during a flush, then the fill is dropped
     if (flushing) begin
@@ -226,6 +234,22 @@ module nfc_tb_codec
         ldpc_wr_data  = data_word(pages[id].die, pages[id].row, request_tag[0] & 15, pages[id].version, fill_index % CODEC_WORDS);
       end
       return;
+    end
+
+    // Old words go on after the flush until the block offers a new request.
+    // They stop one cycle before it can be taken, because ldpc_wr_ready is
+    // high and every offered word goes at the next edge.
+    if (replay_tag >= 0) begin
+      if (ldpc_wr_req_valid || request_tag.size() > 0) begin
+        replay_tag = -1;
+      end else begin
+        id            = replay_page;
+        offer_replay  = 1;
+        ldpc_wr_valid = 1'b1;
+        ldpc_wr_tag   = replay_tag;
+        ldpc_wr_data  = data_word(pages[id].die, pages[id].row, replay_tag & 15, pages[id].version, replay_index % CODEC_WORDS);
+        return;
+      end
     end
     if (chance(stall_percent)) return;
 
@@ -376,26 +400,43 @@ module nfc_tb_codec
   // On a flush the model first sends a few stale words and results, as a
   // codec still busy with the old work would, and drops the rest before the
   // acknowledge.
+  int flush_wait = 0;
+
   function automatic void drive_flush();
     if (ldpc_flush_ack) begin
-      if (!ldpc_flush_req) ldpc_flush_ack = 1'b0;
+      if (ldpc_flush_req) return;
+      flush_wait++;
+      if (flush_wait > flush_drop_delay) begin
+        ldpc_flush_ack = 1'b0;
+        flush_wait     = 0;
+      end
       return;
     end
     if (!ldpc_flush_req) return;
     if (!flushing) begin
       flushing    = 1;
+      flush_wait  = 0;
       stale_words = random_below(4);
+      if (replay_stale && request_tag.size() > 0) begin
+        stale_words = CODEC_WORDS - fill_index;
+        replay_tag  = request_tag[0];
+        replay_page = request_page[0];
+      end
       return;
     end
 
     // offers may be withdrawn during a flush
-    if (chance(30)) begin
+    if (!replay_stale && chance(30)) begin
       ldpc_wr_valid  = 1'b0;
       ldpc_res_valid = 1'b0;
       stale_words    = 0;
     end
     if (ldpc_wr_valid || ldpc_res_valid) return;
     if (stale_words > 0 && request_tag.size() > 0) return;
+    flush_wait++;
+    if (flush_wait <= flush_ack_delay) return;
+    flush_wait = 0;
+    if (replay_tag >= 0) replay_index = fill_index;
     request_tag.delete();
     request_page.delete();
     request_start.delete();

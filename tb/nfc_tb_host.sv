@@ -35,6 +35,7 @@ module nfc_tb_host
   longint      cpl_first        = 0;
   int          ready_low        = 0;
   bit          intake_opened    = 0;
+  bit          ready_seen       = 0;
 
   initial begin
     cmd_valid = 1'b0;
@@ -90,6 +91,7 @@ module nfc_tb_host
     vectors[vector].state = V_ACCEPTED;
     slot_vector[slot]     = vector;
     accepted_order.push_back(vector);
+    if (!core_reset_low) header_taken = 1;
     for (int p = 0; p < vectors[vector].count; p++) begin
       id = vectors[vector].first + p;
       if (pages[id].opcode != OP_INVALID) die_queue[pages[id].die].push_back(id);
@@ -207,7 +209,7 @@ module nfc_tb_host
       if (cmd_ready) fail("cmd_ready while the core is in reset");
       if (cpl_valid) fail("cpl_valid while the core is in reset");
     end
-    if (checks_on && cmd_ready && !flush_done) fail("cmd_ready before the codec flush completed");
+    ready_seen = checks_on && cmd_ready;
 
     // held completion
     if (checks_on && core_open && cpl_waiting && (!cpl_valid || cpl_data != cpl_held))
@@ -233,6 +235,10 @@ module nfc_tb_host
   // ==========================================================================
   always @(posedge clk_core) begin
     #(DRIVE_NS);
+
+    // The codec model sees the flush end at the same falling edge, so the
+    // check waits until both have sampled it.
+    if (ready_seen && !flush_done) fail("cmd_ready before the codec flush completed");
 
     // commands, taken ahead of a completion on the same edge because a slot
     // freed by that completion serves headers from the next cycle only

@@ -8,6 +8,7 @@ module nfc_tb_nand
 (
   input  logic                clk_phy_fast,
   input  logic                clk_phy_slow,
+  input  logic                rst_chan_n,
   input  logic [15:0]         phy_dq_out,
   input  logic                phy_dq_oe,
   input  logic                phy_cle,
@@ -342,6 +343,8 @@ module nfc_tb_nand
     word_index[d] = 0;
     if (!column_sector(d, "data in")) return;
     if (pages[id].bus_sectors[sector[d]]) fail($sformatf("die %0d: sector %0d written twice", d, sector[d]));
+    if (sector[d] != popcount16(pages[id].bus_sectors) && !lenient(d))
+      fail($sformatf("die %0d: data in of sector %0d, expected sector %0d", d, sector[d], popcount16(pages[id].bus_sectors)));
     encode_sector(d, pages[id].row, sector[d], pages[id].version, in_expected[d]);
     pending_image[d][sector[d]] = nand_pool.size();
   endfunction
@@ -430,12 +433,20 @@ module nfc_tb_nand
 
   function automatic void phase_end(int d);
     if (lenient(d)) return;
+    if (return_due.size() > 0)
+      fail($sformatf("die %0d: chip enable rose with %0d read words still to return", d, return_due.size()));
     if (mode[d] == M_DATA_IN) fail($sformatf("die %0d: data-in phase ended after %0d words", d, word_index[d]));
     if (mode[d] == M_DATA_OUT) fail($sformatf("die %0d: data-out phase ended after %0d reads", d, word_index[d]));
     if (mode[d] == M_STATUS && status_reads[d] != 1) fail($sformatf("die %0d: status phase with %0d reads", d, status_reads[d]));
     if (mode[d] == M_ADDRESS || mode[d] == M_COLUMN) fail($sformatf("die %0d: phase ended inside its address cycles", d));
     if (mode[d] == M_STATUS) mode[d] = M_IDLE;
   endfunction
+
+  // The PHY is reset with the channel and drops the words still due
+  always @(negedge rst_chan_n) begin
+    return_due.delete();
+    return_word.delete();
+  end
 
   // ==========================================================================
   // Channel cycle
@@ -456,7 +467,7 @@ module nfc_tb_nand
     end
     if (phy_rate != last_rate && return_due.size() > 0) fail("channel rate changed with read words still returning");
     last_rate = phy_rate;
-    if (!checks_on) return;
+    if (!checks_on || channel_quiet) return;
 
     // phase ends
     for (int d = 0; d < NUM_DIES; d++) begin

@@ -97,6 +97,10 @@ package nfc_tb_pkg;
   real    rd_hold_ns        = 0.0;
   bit     hold_cpl          = 0;       // cpl_ready low
   bit     hold_codec        = 0;       // ldpc_wr_req_ready and ldpc_rd_ready low
+  bit     replay_stale      = 0;       // codec keeps sending the open sector's old words after a core reset
+  int     flush_ack_delay   = 0;       // core cycles before ldpc_flush_ack rises
+  int     flush_drop_delay  = 0;       // core cycles before ldpc_flush_ack falls
+  bit     reset_anywhere    = 0;       // resets asserted and released anywhere between edges
 
   // die timing
   real    tr_ns             = 1000.0;
@@ -107,6 +111,7 @@ package nfc_tb_pkg;
 
   // checks
   bit     checks_on         = 0;       // port checks start once power-on reset is over
+  bit     channel_quiet     = 0;       // channel outputs undefined while the clock mux is reset
   bit     core_open         = 0;       // core ports may transfer
   bit     reg_open          = 0;       // register port may acknowledge
   bit     flush_done        = 0;       // codec flush complete since the last core reset
@@ -117,6 +122,10 @@ package nfc_tb_pkg;
   int     latency_seen      = -1;
   real    core_period_ns    = 1.176;
   longint lenient_until_ps  = 0;       // phases cut by a reset are not judged before this
+  int     chan_reset_grace  = 0;       // channel cycles the clock may be stopped when a channel reset falls
+  bit     core_reset_low    = 0;       // rst_core_n held low by the test
+  bit     header_taken      = 1;       // a header was taken after the last core reset
+  real    core_fall_ns      = 0.0;     // first core reset fall since a header was taken
 
   // The 5 cycles of the completion unit plus 3 in the codec port: result
   // register, in-order queue pop and page status hand-off.
@@ -127,6 +136,9 @@ package nfc_tb_pkg;
   // ==========================================================================
   longint fast_rise_ps = -1;
   longint slow_rise_ps = -1;
+  longint core_rise_ps = -1;
+  longint reg_rise_ps  = -1;
+  longint scan_rise_ps = -1;
   longint core_cycle   = 0;
   longint chan_cycle   = 0;
   longint fill_words   = 0;
@@ -271,6 +283,7 @@ package nfc_tb_pkg;
   int stuck_die   = -1;
   int stuck_row   = -1;
   bit stuck_after = 0;          // later pages on the stuck die wait to start and time out
+  bit stuck_all   = 0;          // every die stops becoming ready
 
   // ==========================================================================
   // Settings: register block copy and core copy
@@ -469,7 +482,7 @@ package nfc_tb_pkg;
     page.decode_fail   = 0;
     page.nand_fail     = (opcode == OP_PROGRAM) ? plan_program_fail.exists(row_key(die, row)) :
                          (opcode == OP_ERASE)   ? plan_erase_fail.exists(row_key(die, row)) : 1'b0;
-    page.timeout       = (opcode != OP_INVALID) && die == stuck_die && (page.row == stuck_row || stuck_after);
+    page.timeout       = (opcode != OP_INVALID) && (stuck_all || (die == stuck_die && (page.row == stuck_row || stuck_after)));
     page.status        = -1;
     page.confirm_cycle = 0;
     if (opcode == OP_PROGRAM) next_version = (next_version == 16'hFFFF) ? 1 : next_version + 1;
