@@ -224,9 +224,9 @@ foreach entry $macro_clocks {
     }
     set leaf [[[$nearest getNet] getFirstOutput] getInst]
     set branch [[$leaf findITerm A] getNet]
-    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_leaf"
-    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_leaf]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $branch
     [$buffer findITerm Y] connect $net

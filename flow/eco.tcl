@@ -23,7 +23,14 @@ proc report_slack {title} {
 }
 report_slack "$mode before ECO"
 
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+# Slew and capacitance count as well. Once routed, the far branches of the
+# scan enable tree (76 loads on one BUFx24) came out up to 60 ps over the
+# 320 ps slew limit.
+set slew_pins [sta::max_slew_violation_count]
+set capacitance_pins [sta::max_capacitance_violation_count]
+puts "$mode: $slew_pins pins over the slew limit, $capacitance_pins over the capacitance limit"
+
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_pins == 0 && $capacitance_pins == 0} {
     puts "$mode: no violation, database unchanged"
     write_db $::env(STAGE_OUT)
     write_def [file rootname $::env(STAGE_OUT)].def
@@ -42,8 +49,29 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 5
+
+# The resizer judges slew on its own estimate, which can see nothing to do
+# where the extracted wires break the limit. Without a change the database
+# is only filled again, because detailed routing costs eight minutes even
+# then.
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr changed
+    }
+}
+if {$changed == 0} {
+    global_route -end_incremental
+    puts "$mode: no cell changed, database unchanged"
+    source flow/fill.tcl
+    write_db $::env(STAGE_OUT)
+    write_def [file rootname $::env(STAGE_OUT)].def
+    exit
+}
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -23,5 +23,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "cells: %d, cell area %.1f um2, SLVT %d (%.1f%%)" $cells $cell_area $slvt [expr {100.0 * $slvt / $cells}]]
 
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# A net that carries the name of an instance cannot stand beside it in a
+# Verilog netlist, and the clock stage's macro leaf buffers leave such nets.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    $net rename ${name}_net
+    incr renamed
+}
+puts "nets renamed beside instances of the same name: $renamed"
+
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def

@@ -189,7 +189,7 @@ eco: $(FLOW_DIR)/final.odb
 	    FLOW_CORNERS="SS FF" TIMING_MODE=$$mode STAGE_IN=$$stage_in STAGE_OUT=$$stage_out SPEF_DIR=$(FLOW_DIR)/spef_eco \
 	        $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/8_eco_$$mode.log 2>&1 \
 	        || (tail -20 $(FLOW_DIR)/logs/8_eco_$$mode.log; exit 1); \
-	    grep -E "(before ECO|no violation|rerouted)" $(FLOW_DIR)/logs/8_eco_$$mode.log; \
+	    grep -E "(before ECO|limit|no violation|rerouted)" $(FLOW_DIR)/logs/8_eco_$$mode.log; \
 	    stage_in=$$stage_out; \
 	done; \
 	cp $$stage_in $(FLOW_DIR)/final.odb; \

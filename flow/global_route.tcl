@@ -58,9 +58,9 @@ report_slack "after global route"
 global_route -start_incremental
 # Routed wires come out longer than the global route, and with no margin
 # two dozen pins of long nets ended 10 to 40 ps over the 320 ps slew limit.
-repair_design -slew_margin 20 -cap_margin 10 -max_utilization 80
+repair_design -slew_margin 35 -cap_margin 10 -max_utilization 80
 repair_timing -setup -setup_margin 5 -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
+repair_timing -hold -hold_margin 15 -max_utilization 80
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 if {$mode eq "full_rate"} {
     buffer_ports -inputs -outputs
 }
-repair_design -max_utilization 75
+repair_design -slew_margin 30 -max_utilization 75
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -84,6 +84,8 @@ module downham_nfc #(
     wire fast_enable;
     wire slow_enable;
     wire rate_request;
+    wire rate_load;
+    wire rate_value;
 
     nfc_clocks u_clocks (
         .clk_core      (clk_core),
@@ -95,6 +97,8 @@ module downham_nfc #(
         .rst_chan_n    (rst_chan_n),
         .rst_reg_n     (rst_reg_n),
         .scan_mode     (scan_mode),
+        .rate_load     (rate_load),
+        .rate_value    (rate_value),
         .rate_request  (rate_request),
         .clk_core_tree (clk_core_tree),
         .clk_reg_tree  (clk_reg_tree),
@@ -327,6 +331,8 @@ module downham_nfc #(
         .result_data                (result_data),
         .result_unit_reset_busy     (result_read_busy),
         .rate_request               (rate_request),
+        .rate_load                  (rate_load),
+        .rate_value                 (rate_value),
         .fast_enable                (fast_enable),
         .slow_enable                (slow_enable),
         .phy_rb_n                   (phy_rb_n),

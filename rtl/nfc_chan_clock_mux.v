@@ -8,18 +8,36 @@ module nfc_chan_clock_mux (
     input  wire clk_scan,
     input  wire scan_mode,
     input  wire chip_reset_n,
-    input  wire rate_request,
+    input  wire clk_core,
+    input  wire rate_load,
+    input  wire rate_value,
+    output wire rate_request,
     output wire clk_chan,
     output wire fast_enable,
     output wire slow_enable
 );
 
     // ------------------------------------------------------------------------
+    // Rate request
+    // ------------------------------------------------------------------------
+    // The request must hold until the enables show the new branch alone on,
+    // because a change during a switch can let both branches turn on
+    // together. It therefore lives here, on the core clock, cleared only by
+    // the chip reset: a core reset alone stops new loads but never moves it.
+    reg request_q;
+
+    always @(posedge clk_core or negedge chip_reset_n) begin
+        if (!chip_reset_n)
+            request_q <= 1'b0;
+        else if (rate_load)
+            request_q <= rate_value;
+    end
+
+    assign rate_request = request_q;
+
+    // ------------------------------------------------------------------------
     // Branch enables
     // ------------------------------------------------------------------------
-
-    // rate_request must hold until the enables show the new branch alone on.
-    // A change during a switch can let both branches turn on together.
     reg fast_stage1_q;
     reg fast_stage2_q;
     reg slow_stage1_q;

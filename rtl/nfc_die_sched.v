@@ -39,7 +39,9 @@ module nfc_die_sched #(
     input  wire [15:0]         result_data,
     input  wire                result_unit_reset_busy,
 
-    output wire                rate_request,
+    input  wire                rate_request,
+    output wire                rate_load,
+    output wire                rate_value,
     input  wire                fast_enable,
     input  wire                slow_enable,
 
@@ -100,8 +102,15 @@ module nfc_die_sched #(
 
     // The settings have no reset, so they survive a core reset alone. Write
     // protect is forced on until the first copy after reset has landed, which
-    // keeps the pin known and safe from power-on.
-    assign write_protect = write_protect_q | ~settings_loaded;
+    // keeps the pin known and safe from power-on. It leaves from a flop
+    // because the channel synchronizes it.
+    reg write_protect_out_q;
+
+    always @(posedge clk) begin
+        write_protect_out_q <= write_protect_q | ~settings_loaded;
+    end
+
+    assign write_protect = write_protect_out_q;
 
     generate
         if (NUM_DIES < 16) begin : spare_rates
@@ -343,6 +352,8 @@ module nfc_die_sched #(
         .result_crc         (result_crc),
         .channel_reset      (channel_reset),
         .rate_request       (rate_request),
+        .rate_load          (rate_load),
+        .rate_value         (rate_value),
         .fast_enable_synced (fast_enable_synced),
         .slow_enable_synced (slow_enable_synced)
     );

@@ -49,7 +49,9 @@ module nfc_phase_issue #(
     output wire                    result_crc,
     output wire                    channel_reset,
 
-    output wire                    rate_request,
+    input  wire                    rate_request,
+    output wire                    rate_load,
+    output wire                    rate_value,
     input  wire                    fast_enable_synced,
     input  wire                    slow_enable_synced
 );
@@ -102,7 +104,7 @@ module nfc_phase_issue #(
     reg  [NUM_DIES-1:0] rate_match;
     wire [NUM_DIES-1:0] same_rate;
     wire [NUM_DIES-1:0] other_rate;
-    reg                 rate_q;
+    wire                rate_q;
 
     always @(*) begin : die_eligibility
         integer d;
@@ -424,16 +426,11 @@ module nfc_phase_issue #(
     // ------------------------------------------------------------------------
     // Rate request
     // ------------------------------------------------------------------------
-    // The request resets to the branch the synchronized enables show, so a
-    // core reset leaves the running rate alone. Caught mid-switch, with the
-    // channel already idle, it falls back to the branch still shown.
-    always @(posedge clk) begin
-        if (!reset_n)
-            rate_q <= slow_enable_synced;
-        else if (step == STEP_DRAIN & outstanding == 5'd0 & ~desc_held & ~frozen)
-            rate_q <= ~rate_q;
-    end
-
-    assign rate_request = rate_q;
+    // The request register sits in the clock mux and keeps its value through
+    // a core reset, so a switch caught by the reset runs to its end and the
+    // scheduler waits for the acknowledge before it issues again.
+    assign rate_q     = rate_request;
+    assign rate_load  = reset_n & (step == STEP_DRAIN) & (outstanding == 5'd0) & ~desc_held & ~frozen;
+    assign rate_value = ~rate_q;
 
 endmodule
