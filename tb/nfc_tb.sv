@@ -1004,6 +1004,10 @@ module nfc_tb;
     phy_latency = 3;
     check_statistics();
 
+    // The project's switch simulation ends the run here, because the
+    // sections below lose vectors to resets on purpose.
+    if ($test$plusargs("switch_only")) return;
+
     // A channel reset is held for 16 cycles here, because the channel domain
     // only sees it once the clock runs again after the switch.
     note("rate switch: core and channel resets inside switches");

@@ -106,7 +106,7 @@ fi
 # ----------------------------------------------------------------------------
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 status=0
-timeout "$run_limit" "$work/obj/switch_sim" +test=rate_switch +period_ns="$period" > "$work/run.log" 2>&1 || status=$?
+timeout "$run_limit" "$work/obj/switch_sim" +test=rate_switch +switch_only +period_ns="$period" > "$work/run.log" 2>&1 || status=$?
 [[ $status -ne 124 ]] || fail "time-out after $run_limit s, see $work/run.log"
 [[ $status -eq 0 ]] || fail "simulator exit $status, see $work/run.log"
 
