@@ -11,4 +11,5 @@ not give.
 Run    Commit   Stage reached     WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC    Core area um2   Record
 =====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================
 r01    cafca43  detailed place    -5.8      -10.6      36.0 (SS)   \-        \-     17,657 (58.2%)  r01_first_placement.rst
+r02    314d718  sign-off (whole)  +18.4     0          -2.2 (FF)   0         0      17,657 (61.9%)  r02_first_signoff.rst
 =====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================

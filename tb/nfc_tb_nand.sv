@@ -70,6 +70,11 @@ module nfc_tb_nand
   logic [15:0] return_word   [$];
   bit          last_rate     = 1'b0;
 
+  // The idle bus filler has its own generator. The count of PHY clock edges
+  // before reset follows the start state of phy_rate, and drawing from the
+  // shared one there shifted every later stimulus of the run.
+  logic [15:0] filler        = 16'hACE1;
+
   initial begin
     phy_dq_in       = 16'h0000;
     phy_dq_in_valid = 1'b0;
@@ -427,6 +432,10 @@ module nfc_tb_nand
     end else begin
       if (!lenient(d)) fail($sformatf("die %0d: read strobe outside a data-out or status phase", d));
     end
+
+    // The PHY is held in reset with the channel, so strobes in the cycles
+    // before the outputs close return nothing.
+    if (!rst_chan_n) return;
     return_due.push_back(chan_cycle + phy_latency);
     return_word.push_back(word);
   endfunction
@@ -462,7 +471,8 @@ module nfc_tb_nand
       phy_dq_in_valid = 1'b1;
       void'(return_due.pop_front());
     end else begin
-      phy_dq_in       = 16'(random32());
+      filler          = {filler[14:0], filler[15] ^ filler[13] ^ filler[12] ^ filler[10]};
+      phy_dq_in       = filler;
       phy_dq_in_valid = 1'b0;
     end
     if (phy_rate != last_rate && return_due.size() > 0) fail("channel rate changed with read words still returning");

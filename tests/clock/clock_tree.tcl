@@ -7,12 +7,19 @@ set corner     $::env(CORNER)
 set mode       $::env(TIMING_MODE)
 set platform   $::env(PLATFORM_DIR)
 set skew_limit 80.0
+if {[info exists ::env(SKEW_LIMIT)]} { set skew_limit $::env(SKEW_LIMIT) }
 if {$corner ni {SS FF}} { error "corner $corner is neither SS nor FF" }
 
 # Clock, source port, insertion limit in ps (none where only skew binds)
+set core_limit    350
+set channel_limit 380
+if {[info exists ::env(INSERTION_LIMIT)]} {
+    set core_limit    $::env(INSERTION_LIMIT)
+    set channel_limit $::env(INSERTION_LIMIT)
+}
 set domains [dict create \
-    full_rate   {{clk_core clk_core 350} {clk_chan clk_phy_fast 380} {clk_reg clk_reg none}} \
-    compat_rate {{clk_chan clk_phy_slow 380}}]
+    full_rate   [list [list clk_core clk_core $core_limit] [list clk_chan clk_phy_fast $channel_limit] {clk_reg clk_reg none}] \
+    compat_rate [list [list clk_chan clk_phy_slow $channel_limit]]]
 if {![dict exists $domains $mode]} { error "no clock domains listed for mode $mode" }
 
 # ============================================================================
@@ -49,7 +56,7 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 # A SPEF is used when given, a routed database is extracted, and a placed
-# one is estimated from placement.
+# one is estimated from placement as in the flow.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -61,11 +68,28 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics "SPEF $::env(SPEF)"
 } elseif {$routed} {
+    # The extraction rules hold no via resistance, so the cuts take the
+    # kit's values, as in the flow's extraction.
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+    # Extraction fills the database only, so timing sees the parasitics
+    # after they are written out and read back.
+    set work build/tests/clock
+    if {[info exists ::env(CLOCK_WORK)]} { set work $::env(CLOCK_WORK) }
+    file mkdir $work
+    set spef $work/${mode}_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set parasitics "extracted"
 } else {
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
@@ -82,6 +106,12 @@ proc late_rise {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
+# Wire capacitance of the net at a pin
+proc wire_load {pin} {
+    set net [get_nets -of_objects $pin]
+    return [sta::capacitance_sta_ui [$net wire_capacitance [sta::cmd_scene] max]]
+}
+
 set failures 0
 puts [format "%-10s %-13s %6s %9s %9s %9s %11s %9s" clock source sinks "min ps" "max ps" "skew ps" "insert ps" "limit ps"]
 foreach domain [dict get $domains $mode] {
@@ -94,6 +124,14 @@ foreach domain [dict get $domains $mode] {
     }
     if {![llength $sinks]} {
         puts "$clock: no register clock pins"
+        incr failures
+        continue
+    }
+
+    # Without parasitics every clock net reads no wire load and the
+    # arrivals come out about a quarter short.
+    if {[wire_load [lindex $sinks 0]] <= 0.0} {
+        puts "$clock: no wire capacitance on [get_full_name [get_nets -of_objects [lindex $sinks 0]]]"
         incr failures
         continue
     }
@@ -129,4 +167,4 @@ foreach domain [dict get $domains $mode] {
     }
 }
 
-if {$failures} { error "$failures clock tree figures over their limits in $mode at $corner" }
+if {$failures} { error "$failures clock tree checks failed in $mode at $corner" }
