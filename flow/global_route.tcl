@@ -55,14 +55,16 @@ report_slack "after global route"
 # ============================================================================
 # Repair on global route parasitics
 # ============================================================================
-global_route -start_incremental
+# The repair runs on the first route and a second full route follows. Run
+# incrementally, the router's edge usage wrapped below zero (GRT-0228 at
+# usage 65535) once the macro grid gained its M6 straps.
 # Routed wires come out longer than the global route, and with no margin
 # two dozen pins of long nets ended 10 to 40 ps over the 320 ps slew limit.
 repair_design -slew_margin 35 -cap_margin 10 -max_utilization 80
 repair_timing -setup -setup_margin 5 -max_utilization 80
 repair_timing -hold -hold_margin 15 -max_utilization 80
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/congestion_repair.rpt -verbose
 
 estimate_parasitics -global_routing
 report_slack "after repair"
