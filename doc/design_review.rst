@@ -13,7 +13,8 @@ second review of the reset and rate switch handling gave cases C1 to C5, whose
 fixes are part of the design as built and revise the fixes of R10 and R14. The
 Murphi models of the specification, section 11.1, then gave failing cases M1
 to M7 against the ordering rules as first written. Their fixes are also part
-of the design as built, in the form given below.
+of the design as built, in the form given below. Rows V1 to V3 are faults that the bench and the project's checks found
+in the RTL, each of which changed the design.
 
 
 2 Findings
@@ -298,3 +299,36 @@ or run that covers it. A bench run is named by its ``+test`` argument.
        again.
      - Pipeline queues run, ``+test=collisions`` (eight dies on queue banks 0
        and 1). A count of the push stall cycles is a bench test to be added.
+   * - V1
+     - high
+     - A core reset held for many cycles left the channel side of the
+       descriptor crossing open, because the unit reset handshake only began
+       when the reset was released. The channel ran descriptors the core had
+       dropped, and a second core reset inside the handshake replayed stale
+       words (``+test=reset_core``, ``+test=reset_all``).
+     - The handshake starts in the first cycle the reset is seen and runs to
+       its end during the reset, once per reset. A repeated reset joins the
+       running handshake.
+     - ``+test=reset_core``, ``+test=reset_all``
+   * - V2
+     - high
+     - A core reset shortly after a rate request change reloaded the request
+       from the synchronized enables, so the request moved during a switch,
+       both branch enables were on together and the channel clock showed a
+       109 ps phase (scratch probe on ``+test=rate_switch``).
+     - The request register sits in the channel clock mux on the core clock
+       and is cleared only by the chip reset. A core reset stops new loads,
+       the switch in progress finishes, and the scheduler waits for the
+       acknowledge before it issues again.
+     - Switch simulation (``make switch-sim``) on the RTL and the final
+       netlist. A core reset inside a switch is a case still to be added to
+       that simulation.
+   * - V3
+     - medium
+     - The core copy of write protect had no reset, so ``phy_wp_n`` was
+       unknown from power-on until the first settings copy (four-state reset
+       simulation).
+     - Write protect is forced on until the first copy after power-on or a
+       core reset lands, and leaves the core from a flop ahead of its channel
+       synchronizer.
+     - ``make xprop-sim``
