@@ -238,9 +238,13 @@ or run that covers it. A bench run is named by its ``+test`` argument.
        a core reset, and the next one after an aborted page, first waits
        until ready/busy has been seen low or the guard has passed, counted
        from the start of that operation.
-     - ``+test=errors`` (the stuck die's next page), ``+test=reset_core``
-       (reset right after an erase confirm). A channel reset within tWB of a
-       30h with a second read queued on that die is a bench test to be added.
+     - ``+test=errors`` (the stuck die's next page, and a program that times
+       out with a read of its row queued while the die comes ready later),
+       ``+test=reset_core`` (resets right after an erase confirm and a few
+       cycles after a program confirm, each followed by new work on that
+       die), ``+test=reset_chan`` (channel resets around the 30h of a read
+       with a second read queued on that die). The die model fails any
+       command to a busy die.
    * - M3
      - high
      - A channel reset cleared the result crossing with a full-rate phase of
@@ -272,9 +276,10 @@ or run that covers it. A bench run is named by its ``+test`` argument.
      - A cancelled request stays open and discards its words until all 128
        have arrived, and no new request opens before then. The codec must send
        every word of a request it has taken.
-     - ``+test=reset_chan`` covers an abort during a fill. A codec that holds
-       back the rest of the sector until the slot has been reused is a bench
-       test to be added.
+     - ``+test=reset_chan`` (a program aborted during a data-in phase while
+       the codec holds back the rest of the next sector, the slot released
+       and taken by a new program of the same page and row before the held
+       words arrive, then the row read back)
    * - M6
      - high
      - A channel reset aborted a two-sector read with sector 0 waiting in a
@@ -298,7 +303,9 @@ or run that covers it. A bench run is named by its ``+test`` argument.
        is refused, and the dispatcher leaves the page pending and scans
        again.
      - Pipeline queues run, ``+test=collisions`` (eight dies on queue banks 0
-       and 1). A count of the push stall cycles is a bench test to be added.
+       and 1, and die 8 pushed at eight offsets while dies 0 and 4 take
+       their next heads, with its page order and status checked). A push
+       stall shows at the ports only as a few cycles on the start of die 8.
    * - V1
      - high
      - A core reset held for many cycles left the channel side of the

@@ -1051,6 +1051,7 @@ module nfc_tb;
     int program_a;
     int program_b;
     int value;
+    int id;
     configure(2, 16'h00F0, 120, 24'hFF_FFFF, 160);
     note("core reset: during a compatibility-rate phase");
     program_a = program_vector(16'hFFFF, 1);
@@ -1154,6 +1155,18 @@ module nfc_tb;
       void'(one_die_vector(OP_READ, 4 + k, 1));
       wait_idle(20000.0);
     end
+
+    // program confirm cut off by a core reset
+    note("core reset: a few cycles after a program confirm, with a read of that row next");
+    for (int k = 0; k < 3; k++) begin
+      program_a = one_die_vector(OP_PROGRAM, 8 + k, 1);
+      id        = vectors[program_a].first;
+      while (pages[id].progress < P_CONFIRMED) @(negedge clk_core);
+      repeat (2 * k) @(posedge clk_core);
+      core_reset(3);
+      void'(read_again(program_a));
+      wait_idle(20000.0);
+    end
     twb_model_full = 0;
     check_statistics();
   endtask
@@ -1161,6 +1174,10 @@ module nfc_tb;
   task automatic test_reset_chan();
     int program_a;
     int program_b;
+    int first_read;
+    int next_read;
+    int aborts;
+    int id;
     configure(2, 16'h0003, 96, 24'hFF_FFFF, 64);
     phy_latency = 12;
 
@@ -1271,6 +1288,64 @@ module nfc_tb;
       end
     end
     void'(read_again(program_a));
+    wait_idle(40000.0);
+    check_statistics();
+
+    // The die keeps ready/busy high for the full tWB here, so a read issued
+    // before it has been seen low or the guard has passed meets a busy die.
+    note("channel reset: within tWB of a 30h with a second read queued on that die");
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 32);
+    twb_model_full = 1;
+    aborts         = 0;
+    for (int k = 0; k < 4; k++) begin
+      first_read = one_die_vector(OP_READ, 9 + k, 1);
+      next_read  = one_die_vector(OP_READ, 9 + k, 1);
+      id         = vectors[first_read].first;
+      while (u_nand.mode[9 + k] != u_nand.M_ADDRESS || u_nand.address_count[9 + k] != 4) @(negedge clk_phy_fast);
+      repeat (k) @(negedge clk_phy_fast);
+      chan_reset_now(4);
+      wait_idle(40000.0);
+      if (vectors[first_read].flags[2] && pages[id].progress == P_CONFIRMED) aborts++;
+      if (vectors[next_read].state != V_DONE || vectors[next_read].bitmap != 0 || vectors[next_read].flags != 0)
+        fail($sformatf("die %0d: the read queued behind a reset 30h did not pass", 9 + k));
+    end
+    twb_model_full = 0;
+    if (aborts == 0) fail("no channel reset within tWB of a 30h aborted its read");
+    note($sformatf("channel reset: %0d of 4 reads aborted after their 30h", aborts));
+    check_statistics();
+
+    // The codec holds back the rest of the aborted page's sector until the
+    // same slot and page have been taken by a new program of that row.
+    note("channel reset: aborted program whose codec words arrive after its slot is reused");
+    configure(2, 16'h0000, 96, 24'hFF_FFFF, 32);
+    wr_hold_tag = 1;
+    program_a   = one_die_vector(OP_PROGRAM, 6, 1);
+    id          = vectors[program_a].first;
+    wait_accepted(program_a);
+    if (vectors[program_a].slot != 0) fail($sformatf("program took slot %0d, expected 0", vectors[program_a].slot));
+    while (!(u_nand.mode[6] == NAND_DATA_IN && u_nand.word_index[6] > 100 && u_codec.fill_index == 40)) @(negedge clk_phy_fast);
+    chan_reset(4);
+    while (vectors[program_a].state != V_DONE || slot_vector[vectors[program_a].slot] == program_a || service_busy)
+      @(posedge clk_core);
+    if (pages[id].status != 8'h89) fail($sformatf("program on die 6 completed with %02h, not aborted", pages[id].status));
+    if (u_codec.request_tag.size() == 0 || u_codec.request_tag[0] != wr_hold_tag || u_codec.fill_index != 40)
+      fail("the codec holds no part of sector 1 after the abort");
+
+    void'(vector_begin(OP_PROGRAM));
+    vector_page(6, pages[id].row);
+    program_b = vector_end();
+    wait_accepted(program_b);
+    if (vectors[program_b].slot != vectors[program_a].slot)
+      fail($sformatf("new program took slot %0d, the released one is %0d", vectors[program_b].slot, vectors[program_a].slot));
+    while (now_ps() < lenient_until_ps) wait_ns(100.0);
+    wait_ns(1000.0);
+    wr_hold_tag = -1;
+    wait_idle(40000.0);
+
+    id = vectors[program_b].first;
+    if (vectors[program_b].bitmap != 0 || row_state[row_key(6, pages[id].row)] != pages[id].version)
+      fail("die 6 does not hold the new program's data");
+    void'(read_again(program_b));
     wait_idle(40000.0);
     check_statistics();
   endtask
@@ -1404,9 +1479,11 @@ module nfc_tb;
     int     program_a;
     int     crc_vector;
     int     stuck_vector;
+    int     next_vector;
     int     id;
     longint waited;
     longint start_cycle;
+    longint ready_cycle;
     configure(2, 16'h0000, 96, 6000, 64);
     note("errors: program fail, erase fail, CRC error, decode failure");
 
@@ -1454,6 +1531,30 @@ module nfc_tb;
     waited = vectors[stuck_vector].cpl_cycle - start_cycle;
     if (waited < 6000 || waited > 6000 + 6000 / 16 + 18 + 200)
       fail($sformatf("busy timeout of a waiting page after %0d core cycles for BUSY_TIMEOUT 6000", waited));
+
+    // The die comes ready only after its program has timed out, so the read
+    // queued behind it must wait for ready and then pass.
+    note("errors: busy timeout with a read of that row queued, the die ready later");
+    stuck_after  = 0;
+    stuck_die    = 13;
+    stuck_row    = next_row[13] + 1;
+    stuck_vector = one_die_vector(OP_PROGRAM, 13, 1);
+    stuck_die    = -1;
+    next_vector  = read_again(stuck_vector);
+    while (vectors[stuck_vector].state != V_DONE) @(posedge clk_core);
+    wait_ns(1500.0);
+    u_nand.busy_stuck[13] = 0;
+    wait (phy_rb_n[13]);
+    ready_cycle = core_cycle;
+    wait_idle(30000.0);
+
+    id = vectors[next_vector].first;
+    if (vectors[stuck_vector].flags != 3'b010)
+      fail($sformatf("stuck program completed with flags %03b, expected a timeout", vectors[stuck_vector].flags));
+    if (vectors[next_vector].state != V_DONE || vectors[next_vector].bitmap != 0)
+      fail("the read queued behind a timed-out page did not pass");
+    if (pages[id].confirm_cycle <= ready_cycle)
+      fail($sformatf("read confirmed at core cycle %0d, the die came ready at %0d", pages[id].confirm_cycle, ready_cycle));
 
     note("errors: write protect");
     set_write_protect(1);
@@ -1610,8 +1711,14 @@ module nfc_tb;
   endtask
 
   task automatic test_collisions();
-    int vector;
-    int die;
+    int     vector;
+    int     die;
+    int     pair;
+    int     id;
+    longint taken;
+    longint delay;
+    longint shortest;
+    longint longest;
     configure(1, 16'h0000, 96, 24'hFF_FFFF, 32);
     tbers_ns       = 800.0;
     tr_ns          = 600.0;
@@ -1642,6 +1749,31 @@ module nfc_tb;
     wait_ns(1500.0);
     void'(one_die_vector(OP_PROGRAM, 0, 1));
     wait_idle(100000.0);
+    check_statistics();
+
+    // Dies 0 and 4 take their next heads from queue bank 0 while pages of
+    // die 8 are pushed onto it. A push stall moves only the start of die 8,
+    // so its pages are checked for order and status and the spread of its
+    // start is noted.
+    note("collisions: die 8 pushed while dies 0 and 4 take their next heads");
+    configure(1, 16'h0000, 96, 24'hFF_FFFF, 16);
+    shortest = 1000000;
+    longest  = 0;
+    for (int k = 0; k < 8; k++) begin
+      pair = erase_vector(16'h0011, 3);
+      id   = vectors[pair].first;
+      while (pages[id].progress != P_FINISHED || pages[id + 1].progress != P_FINISHED) @(posedge clk_core);
+      repeat (k) @(posedge clk_core);
+      vector = one_die_vector(OP_ERASE, 8, 2);
+      wait_accepted(vector);
+      taken = core_cycle;
+      while (pages[vectors[vector].first].progress == P_QUEUED) @(posedge clk_core);
+      delay    = core_cycle - taken;
+      shortest = (delay < shortest) ? delay : shortest;
+      longest  = (delay > longest) ? delay : longest;
+      wait_idle(20000.0);
+    end
+    note($sformatf("collisions: die 8 first command %0d to %0d core cycles after its header", shortest, longest));
     check_statistics();
   endtask
 

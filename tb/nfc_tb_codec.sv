@@ -253,6 +253,9 @@ module nfc_tb_codec
     end
     if (chance(stall_percent)) return;
 
+    // sector held back by the test
+    if (request_tag.size() > 0 && request_tag[0] == wr_hold_tag && fill_index >= 40) return;
+
     // stray words: another tag, or one past the 128th of the last sector
     if (stray_percent > 0 && chance(stray_percent)) begin
       offer_stray   = 1;

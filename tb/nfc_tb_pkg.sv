@@ -97,6 +97,7 @@ package nfc_tb_pkg;
   real    rd_hold_ns        = 0.0;
   bit     hold_cpl          = 0;       // cpl_ready low
   bit     hold_codec        = 0;       // ldpc_wr_req_ready and ldpc_rd_ready low
+  int     wr_hold_tag       = -1;      // program words of this sector stop after the 40th
   bit     replay_stale      = 0;       // codec keeps sending the open sector's old words after a core reset
   int     flush_ack_delay   = 0;       // core cycles before ldpc_flush_ack rises
   int     flush_drop_delay  = 0;       // core cycles before ldpc_flush_ack falls
