@@ -1245,8 +1245,8 @@ skew at port registers, slew, capacitance and fanout, placement, routing,
 antennas, the power grid and static IR drop, and DRC and LVS. Setup is checked
 at SS (0.63 V, 100 C) and hold at SS and FF.
 
-CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants
-from the first landing whose testbench passes and coverage from RTL freeze.
+CI runs ``signoff run --only lock,design,bench,mutants,coverage`` on every
+landing.
 It also runs the flow through global placement, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply, and ``signoff run --early`` on the placed design.
@@ -1260,3 +1260,22 @@ recorded in ``runs/``, and those of section 11.1 from the model runs. The pin,
 macro and power figures of sections 6.2, 7.2 and 9 are derived, and are
 replaced by measured ones as later runs are recorded. The design is not signed
 off at this revision, and ``signoff/pending`` lists the open items.
+
+12.1 RTL freeze
+---------------
+
+The RTL is frozen at commit ``45bcf86``, the RTL of run r03, after the whole
+sign-off runs r02 and r03 and the faults they and the testbench found (review
+rows V1 to V3). A later change of the RTL needs a reason from a report, a
+review or a failing test. Run r03 gave the outline below at 54% starting
+utilization.
+
+===============  ==============================
+Figure           Value
+===============  ==============================
+Die              191.16 x 97.20 um, 18,581 um2
+Core             187.92 x 93.96 um, 17,657 um2
+Macros           4,565 um2 (13 macros)
+Placed cells     44,062, 6,456 um2 (run r03)
+Utilization      54.0% at the start, 63.0% routed
+===============  ==============================

@@ -1,0 +1,16 @@
+name,figure,value
+downham_nfc,bench_bus_fill_pct,100
+downham_nfc,bench_cpl_latency_cycles,6
+downham_nfc,cell_area_um2,6455.72
+downham_nfc,core_area_um2,17657
+downham_nfc,die_area_um2,18580.8
+downham_nfc,excepted_endpoints,926
+downham_nfc,exceptions,43
+downham_nfc,hold_slack_ns,0.006226
+downham_nfc,max_delays_ns,5.426
+downham_nfc,period_ns,1.176
+downham_nfc,power_mw,78.5626
+downham_nfc,setup_slack_ns,0.030596
+downham_nfc,synth_cells,36511
+downham_nfc,timed_endpoints,58286
+downham_nfc,wire_length_um,260860

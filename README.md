@@ -8,9 +8,9 @@ dies, runs reads, programs and erases on a 16-bit NAND channel at 800 MHz or
 333 MHz with scrambling and CRC-32 per sector, moves sector data to and from
 the LDPC codec through four two-clock sector buffers, and returns one 96-bit
 completion per vector in submission order. The core clock is 850 MHz. The
-block holds 13 SRAM macros and about 42,000 placed cells.
+block holds 13 SRAM macros and about 44,000 placed cells.
 
-![Routed block, run r02](runs/layout.png)
+![Routed block, run r03](runs/layout.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review of the
@@ -19,36 +19,41 @@ plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
 
 ## Status
 
-The block is **not signed off**. The figures below come from run r02 (RTL of
-commit `314d718`, flow scripts of commit `3219f95`), the first whole run of
-the sign-off command. Since then the RTL has changed twice (the channel mux
-request register and the write protect output flop, commit `45bcf86`), the
-power grid and repair margins have changed for the drop and slew misses, and
-the sign-off configuration lists the crossings and unread bits. The routed
-layout of the current commit has not been signed off yet. The open items and
-their figures stand in `signoff/pending` and in the table.
+The RTL is frozen at commit `45bcf86`. The figures below come from run r03,
+built from commit `a945b95` (that RTL and the flow scripts of that commit) and
+judged by two whole runs of the sign-off command in all three modes at SS, TT
+and FF ([runs/r03_signoff_current_rtl.rst](runs/r03_signoff_current_rtl.rst)).
+The block is **not signed off**. The last whole run passed 26 checks and
+failed only `crossings`, on the channel mux select, whose entry then gained
+its `gated_by` list and passed in a run of that check alone. The one open item
+is the ready/busy driving cell of the `sdc` check, which the specification
+replaces by a fixed 60 ps transition. That item is listed in
+`signoff/pending` as a fault of the command, and the project's own
+`tests/ready_busy` check confirms the 60 ps transition in every mode.
 
-| Target | Limit | Measured (r02) | State |
+| Target | Limit | Measured (r03) | State |
 |---|---|---|---|
-| Setup at SS, every mode | 0 ps slack at 1.176 ns core, 1.25/3.0 ns channel | +18.4 ps (full and compatibility rate), +454 ps (scan shift) | met |
-| Hold at SS and FF, every mode | 0 ps slack | -2.2 ps, one scan-shift input path at FF | open |
-| Uncertainty | setup 3% of period, hold 10 ps | in every SDC, sign-off `sdc` item | met |
-| Clock skew | 80 ps per domain, channel at both rates | core 29.8, channel 25.0 (both rates), register 9.7 ps | met |
-| Core insertion | 350 ps from its pin | 288 ps (SS) | met |
-| Channel insertion | 380 ps from the PHY pin through the mux | 218 ps (SS) | met |
-| SLVT share | at most 25% of cells | 14.2% | met |
-| Static IR drop | 2% per rail | 2.99% VDD, 2.90% VSS at the queue macros | open |
-| Slew | Liberty limits | scan-enable tree up to 346 ps against 320 ps at FF | open |
+| Setup at SS, every mode | 0 ps slack at 1.176 ns core, 1.25/3.0 ns channel | +30.6 ps (full and compatibility rate), +459 ps (scan shift) | met |
+| Hold at SS and FF, every mode | 0 ps slack | +6.2 ps (scan shift, FF), +7.1 ps (functional, FF) | met |
+| Uncertainty | setup 3% of period, hold 10 ps | in every SDC, sign-off `sdc` items | met |
+| Clock skew | 80 ps per domain, channel at both rates | core 29.7, channel 24.6 and 25.2 (both rates), register 19.1 ps | met |
+| Core insertion | 350 ps from its pin | 294 ps (SS) | met |
+| Channel insertion | 380 ps from the PHY pin through the mux | 217 ps (SS) | met |
+| SLVT share | at most 25% of cells | 14.0% | met |
+| Static IR drop | 2% per rail | 1.46% VDD, 1.05% VSS | met |
+| Slew, capacitance | Liberty limits | no pin over | met |
 | Rate switch, RTL and final netlist | no phase under 625 ps, no lost sector | 625 ps over 102,659 phases, 29 switches, none lost | met |
 | Bus fill in data phases | 100% | 100% (`+test=workload`) | met |
 | Outline | 2:1 at 54% starting utilization | 187.92 x 93.96 um core at 54.0% | met |
 | Signal layers | M1 to M7 | no signal above M7 | met |
 | DRC, LVS | no error beyond a stock block's | pass | met |
-| Gate-level bench | every run from random starts | `reset_chan` failed from random starts; bench model fixed since | open |
+| Bench on RTL and netlists, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 97.5% and 95.5%; pass | met |
+| Ready/busy input | fixed 60 ps transition | 60 ps in every mode (project check); sign-off `sdc` asks for a driving cell | open (command) |
 
-Flat timing is the sign-off run's own, because the block has one level.
-Figures that involve the SRAM macros rest on their typical-only Liberty views
-and are estimates.
+The block is flat, so flat timing is the sign-off run's own. Figures that
+involve the SRAM macros rest on their typical-only Liberty views and are
+estimates. The scan clock reaches its registers with 161 ps of spread in scan
+shift, which the functional skew targets do not cover.
 
 ## Building
 
