@@ -75,6 +75,20 @@ switch simulation on the RTL and the final netlist (625 ps shortest phase over
 (1,893 checks, none unknown), scan shift through all eight chains, the SLVT
 share (14.0%) and the ready/busy transition in every mode.
 
+The first whole run failed only ``crossings``: the select synchronizers of
+the channel mux take the request gated by the other branch's enable, and the
+entry did not yet name those enables under ``gated_by``. With them listed, the
+second whole run ended as below.
+
+.. code-block:: text
+
+   PASS  crossings    16 of 16 items passed
+   OPEN  sdc          30 of 33 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   SIGNOFF OPEN downham_nfc (not signed off): 27 passed; open: sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 What is still open
 ==================
 

@@ -23,11 +23,11 @@ The RTL is frozen at commit `45bcf86`. The figures below come from run r03,
 built from commit `a945b95` (that RTL and the flow scripts of that commit) and
 judged by two whole runs of the sign-off command in all three modes at SS, TT
 and FF ([runs/r03_signoff_current_rtl.rst](runs/r03_signoff_current_rtl.rst)).
-The block is **not signed off**. The last whole run passed 26 checks and
-failed only `crossings`, on the channel mux select, whose entry then gained
-its `gated_by` list and passed in a run of that check alone. The one open item
-is the ready/busy driving cell of the `sdc` check, which the specification
-replaces by a fixed 60 ps transition. That item is listed in
+The block is **not signed off**. The last whole run, recorded in
+`runs/signoff.csv`, ended `SIGNOFF OPEN downham_nfc (not signed off): 27
+passed; open: sdc`. The one open item is the ready/busy driving cell of the
+`sdc` check, which the specification replaces by a fixed 60 ps transition.
+That item is listed in
 `signoff/pending` as a fault of the command, and the project's own
 `tests/ready_busy` check confirms the 60 ps transition in every mode.
 
