@@ -758,9 +758,8 @@ The effect of each reset alone at the ports is given below.
      - Low during the reset, then the core's copy again (section 8.4).
      - No change
    * - ``phy_rate``
-     - No change. The core takes over the rate the channel is running at,
-       and a reset that falls within a switch leaves the channel at either
-       rate.
+     - No change. A switch that a core reset catches runs to its end, and
+       the channel stays at the rate it was switching to.
      - No change
      - No change
    * - ``phy_dq_in``, ``phy_dq_in_valid``

@@ -576,7 +576,8 @@ No phase at the mux output is then shorter than half the fast period (625 ps).
 Each step of a switch takes two or three falling edges of the clock concerned.
 The channel clock therefore stops for about 3 old and 3 new cycles, about 13 ns
 in either direction, or 2% of one full-rate sector phase. The enables reach the
-core through synchronizers as the acknowledge of the rate request.
+core through synchronizers as the acknowledge of the rate request. The request
+itself is a register of the mux on the core clock, loaded by the scheduler.
 
 4.4 Crossings
 -------------
@@ -667,15 +668,15 @@ A core reset drops every vector in flight without a completion. A die keeps
 running what it had taken, so a program past its 10h still completes on the
 die, and the die's next operation waits behind the guard (section 2.6). After
 a core reset, the core copies the settings again from the register block and
-runs the codec flush before it opens. While the core is in reset its rate
-request follows the synchronized slow branch enable, so the core takes over
-the rate the channel runs at, and the scheduler issues nothing until the
-synchronized enables match the request. The mux request otherwise changes only
-under the switch handshake, so a core reset never changes the channel rate
-under a running phase.
+runs the codec flush before it opens. The rate request register sits in the
+channel clock mux on the core clock and is cleared only by the chip reset, so
+a core reset neither moves the request nor cuts a switch in progress. The
+scheduler loads it only under the switch handshake, and after a core reset it
+issues nothing until the synchronized enables match the request, so a core
+reset never changes the channel rate under a running phase (review row V2).
 
-The select synchronizers of the channel mux are the only flops with an
-asynchronous reset. They are cleared by the chip reset, which is asserted
+The select synchronizers of the channel mux and its rate request register
+are the only flops with an asynchronous reset. They are cleared by the chip reset, which is asserted
 only while all three reset ports are low, and the fast branch comes up after
 it. Clearing them asynchronously can end the channel clock with a short
 pulse, which is harmless because the channel domain is held in reset until its
