@@ -14,7 +14,9 @@ fixes are part of the design as built and revise the fixes of R10 and R14. The
 Murphi models of the specification, section 11.1, then gave failing cases M1
 to M7 against the ordering rules as first written. Their fixes are also part
 of the design as built, in the form given below. Rows V1 to V3 are faults that the bench and the project's checks found
-in the RTL, each of which changed the design.
+in the RTL, each of which changed the design. Row A1 is a change to the
+clock architecture after the first layouts, made because a measured figure
+missed its limit.
 
 
 2 Findings
@@ -339,3 +341,19 @@ or run that covers it. A bench run is named by its ``+test`` argument.
        core reset lands, and leaves the core from a flop ahead of its channel
        synchronizer.
      - ``make xprop-sim``
+   * - A1
+     - medium
+     - In scan shift ``clk_scan`` is one clock domain, but it enters the core,
+       channel and register trees at their muxes, and the three trees differ
+       in depth. At SS the channel registers were clocked 115 ps and the
+       register-port registers 145 ps ahead of the core registers, a spread
+       of 169 ps against the 80 ps skew limit of every domain (run r03).
+     - Delay cells (SLVT ``BUFx2``, the family of the tree buffers, so that
+       the legs track the trees over the corners) stand on the ``clk_scan``
+       legs into the channel and register muxes, beside the muxes at the
+       clock corner. The flow sizes each leg from the measured arrivals after
+       the tree is built, one cell at a time while the spread of that leg
+       and the core tree narrows. The functional clocks do not pass the
+       cells.
+     - ``make clock-tree`` (scan shift at SS and FF, 80 ps limit), and the
+       flow log of the tree stage (``6_scan_balance.log``)

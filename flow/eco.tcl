@@ -33,7 +33,6 @@ puts "$mode: $slew_pins pins over the slew limit, $capacitance_pins over the cap
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_pins == 0 && $capacitance_pins == 0} {
     puts "$mode: no violation, database unchanged"
     write_db $::env(STAGE_OUT)
-    write_def [file rootname $::env(STAGE_OUT)].def
     exit
 }
 
@@ -41,8 +40,7 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_
 # Repair
 # ============================================================================
 # Only new and resized cells may move: every other cell is locked while the
-# legalizer runs.
-remove_fillers
+# legalizer runs. Fill comes later, in the finishing stage.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -55,7 +53,7 @@ repair_timing -hold -hold_margin 5
 
 # The resizer judges slew on its own estimate, which can see nothing to do
 # where the extracted wires break the limit. Without a change the database
-# is only filled again, because detailed routing costs eight minutes even
+# passes on as it is, because detailed routing costs eight minutes even
 # then.
 set changed 0
 foreach inst [$block getInsts] {
@@ -67,9 +65,7 @@ foreach inst [$block getInsts] {
 if {$changed == 0} {
     global_route -end_incremental
     puts "$mode: no cell changed, database unchanged"
-    source flow/fill.tcl
     write_db $::env(STAGE_OUT)
-    write_def [file rootname $::env(STAGE_OUT)].def
     exit
 }
 
@@ -111,13 +107,15 @@ puts "$mode: [dict size $changed_nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco_$mode.rpt
 
 # ============================================================================
-# Routing and fill
+# Routing
 # ============================================================================
 detailed_route \
     -output_drc $flow_dir/reports/eco_drc_$mode.rpt \
     -verbose 1
 
-source flow/fill.tcl
+set antenna_nets [check_antennas -report_file $flow_dir/reports/antennas_eco_$mode.rpt]
+if {$antenna_nets > 0} {
+    error "$antenna_nets nets break the antenna rules after the ECO route"
+}
 
 write_db $::env(STAGE_OUT)
-write_def [file rootname $::env(STAGE_OUT)].def

@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 
-read_db $flow_dir/7_route.odb
+read_db $flow_dir/8_eco.odb
 
 source flow/fill.tcl
 

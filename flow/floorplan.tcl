@@ -20,7 +20,9 @@ proc microns {dbu} {
 # ============================================================================
 # Outline
 # ============================================================================
-# Synthesized cells and macros fill 54% of a core twice as wide as it is tall.
+# The outline was fixed at RTL freeze (specification, RTL freeze): a core
+# twice as wide as it is tall, sized then for 54% starting utilization of the
+# frozen netlist. The stage reports the utilization that it gives today.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,24 +35,28 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.54
 set row_height  0.27
 set site_width  0.054
-set core_height [expr {$row_height * round(sqrt(($cell_area + $macro_area) / $utilization / 2.0) / $row_height)}]
-set core_width  [expr {$site_width * round(2.0 * $core_height / $site_width)}]
+set core_width  187.92
+set core_height 93.96
 
 # The margin is a whole number of rows and sites, so rows start on the grid.
 set margin 1.62
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+foreach {name value step} [list core_width $core_width $site_width core_height $core_height $row_height] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "floorplan: $name $value um is not a whole number of [expr {$step}] um steps"
+    }
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ============================================================================

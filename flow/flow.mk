@@ -29,10 +29,11 @@ FLOW_INPUTS_floorplan = $(FLOW_DIR)/1_synth.v flow/load.tcl flow/floorplan.tcl f
 FLOW_INPUTS_place     = $(FLOW_DIR)/2_floorplan.odb flow/load.tcl flow/place.tcl flow/scan_chains.tcl
 FLOW_INPUTS_repair    = $(FLOW_DIR)/3_place.odb flow/load.tcl flow/repair.tcl $(FLOW_SDC)
 FLOW_INPUTS_dplace    = $(FLOW_DIR)/4_repair.odb flow/load.tcl flow/detail_place.tcl flow/report_timing.tcl $(FLOW_SDC)
-FLOW_INPUTS_cts       = $(FLOW_DIR)/5_dplace.odb flow/load.tcl flow/cts.tcl flow/tree_repair.tcl flow/report_tree.tcl $(FLOW_SDC)
+FLOW_INPUTS_cts       = $(FLOW_DIR)/5_dplace.odb flow/load.tcl flow/cts.tcl flow/scan_balance.tcl flow/tree_repair.tcl flow/report_tree.tcl $(FLOW_SDC)
 FLOW_INPUTS_global    = $(FLOW_DIR)/6_cts.odb flow/load.tcl flow/global_route.tcl $(FLOW_SDC)
 FLOW_INPUTS_route     = $(FLOW_DIR)/7_global.odb flow/load.tcl flow/route.tcl flow/extract.tcl flow/report_tree.tcl $(FLOW_SDC)
-FLOW_INPUTS_finish    = $(FLOW_DIR)/7_route.odb flow/load.tcl flow/finish.tcl flow/fill.tcl
+FLOW_INPUTS_eco       = $(FLOW_DIR)/7_route.odb flow/load.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC)
+FLOW_INPUTS_finish    = $(FLOW_DIR)/8_eco.odb flow/load.tcl flow/finish.tcl flow/fill.tcl
 
 # A stage reruns when the checksum of its inputs changes, never on dates
 # alone: the checksum file is rewritten only when its content differs.
@@ -48,7 +49,8 @@ $(FLOW_DIR)/dplace.sha256:    $(FLOW_DIR)/4_repair.odb
 $(FLOW_DIR)/cts.sha256:       $(FLOW_DIR)/5_dplace.odb
 $(FLOW_DIR)/global.sha256:    $(FLOW_DIR)/6_cts.odb
 $(FLOW_DIR)/route.sha256:     $(FLOW_DIR)/7_global.odb
-$(FLOW_DIR)/finish.sha256:    $(FLOW_DIR)/7_route.odb
+$(FLOW_DIR)/eco.sha256:       $(FLOW_DIR)/7_route.odb
+$(FLOW_DIR)/finish.sha256:    $(FLOW_DIR)/8_eco.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -105,12 +107,17 @@ define flow_report
 	grep -E "(setup wns| registers )" $(2)
 endef
 
-# The tree, then setup and hold repair on it once per mode, at SS and FF
+# The tree, the scan clock legs balanced against it, then setup and hold
+# repair on it once per mode, at SS and FF
 # together, each on the result of the one before.
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts.sha256
 	$(FLOW_OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/6_cts_tree.log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/logs/6_cts_tree.log; exit 1)
-	stage_in=$(FLOW_DIR)/6_cts_tree.odb; \
+	STAGE_IN=$(FLOW_DIR)/6_cts_tree.odb STAGE_OUT=$(FLOW_DIR)/6_cts_balanced.odb \
+	    $(FLOW_OPENROAD) flow/scan_balance.tcl > $(FLOW_DIR)/logs/6_scan_balance.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/logs/6_scan_balance.log; exit 1)
+	grep -E "^(before|after|scan leg)" $(FLOW_DIR)/logs/6_scan_balance.log
+	stage_in=$(FLOW_DIR)/6_cts_balanced.odb; \
 	for mode in $(FLOW_MODES); do \
 	    stage_out=$(FLOW_DIR)/6_cts_$$mode.odb; \
 	    FLOW_CORNERS="SS FF" TIMING_MODE=$$mode STAGE_IN=$$stage_in STAGE_OUT=$$stage_out \
@@ -135,6 +142,27 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/route.sha256
 	ROUTED=$@ SPEF_DIR=$(FLOW_DIR)/spef_route $(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_DIR)/logs/7_extract.log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/logs/7_extract.log; exit 1)
 	$(call flow_report,$@,$(FLOW_DIR)/logs/7_timing.log,$(FLOW_DIR)/spef_route)
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Repairs what routing left, one mode a session on freshly extracted
+# parasitics of the database before it. A mode without a violation passes
+# the database on unchanged, so the stage is a copy on a clean route.
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/eco.sha256
+	stage_in=$(FLOW_DIR)/7_route.odb; \
+	for mode in $(FLOW_MODES); do \
+	    ROUTED=$$stage_in SPEF_DIR=$(FLOW_DIR)/spef_eco $(FLOW_OPENROAD) flow/extract.tcl \
+	        > $(FLOW_DIR)/logs/8_eco_extract_$$mode.log 2>&1 \
+	        || (tail -20 $(FLOW_DIR)/logs/8_eco_extract_$$mode.log; exit 1); \
+	    stage_out=$(FLOW_DIR)/8_eco_$$mode.odb; \
+	    FLOW_CORNERS="SS FF" TIMING_MODE=$$mode STAGE_IN=$$stage_in STAGE_OUT=$$stage_out SPEF_DIR=$(FLOW_DIR)/spef_eco \
+	        $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/8_eco_$$mode.log 2>&1 \
+	        || (tail -20 $(FLOW_DIR)/logs/8_eco_$$mode.log; exit 1); \
+	    grep -E "(before ECO|limit|no violation|no cell changed|rerouted|after ECO)" $(FLOW_DIR)/logs/8_eco_$$mode.log; \
+	    stage_in=$$stage_out; \
+	done; \
+	cp $$stage_in $@
 
 # ----------------------------------------------------------------------------
 # Final database, GDS and hand-off views
@@ -162,40 +190,30 @@ $(FLOW_VIEWS)/downham_nfc_SS.spef: $(FLOW_DIR)/final.odb flow/extract.tcl
 	ROUTED=$< SPEF_DIR=$(FLOW_VIEWS) $(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_DIR)/logs/9_extract.log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/logs/9_extract.log; exit 1)
 
-# Timing models one corner a session: with two loaded, the fast model takes
-# the slow clock-to-output.
-$(FLOW_VIEWS)/downham_nfc.lef: $(FLOW_VIEWS)/downham_nfc_SS.spef flow/views.tcl flow/report_tree.tcl $(FLOW_SDC)
-	for corner in SS FF; do \
-	    FLOW_CORNERS=$$corner VIEWS_DIR=$(FLOW_VIEWS) SPEF_DIR=$(FLOW_VIEWS) \
-	        $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/9_views_$$corner.log 2>&1 \
-	        || (tail -20 $(FLOW_DIR)/logs/9_views_$$corner.log; exit 1); \
-	done
-	$(call flow_report,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/logs/9_timing.log,$(FLOW_VIEWS))
+# Views one mode and corner a session: with two corners loaded, the fast
+# model takes the slow clock-to-output.
+FLOW_VIEW_FILES = $(FLOW_VIEWS)/downham_nfc.lef $(FLOW_VIEWS)/downham_nfc.v \
+                  $(foreach mode,full_rate compat_rate,$(foreach corner,SS FF,$(FLOW_VIEWS)/downham_nfc_$(mode)_$(corner).lib)) \
+                  $(foreach mode,$(FLOW_MODES),$(FLOW_VIEWS)/downham_nfc_$(mode).sdc) \
+                  $(FLOW_VIEWS)/downham_nfc_SS.spef $(FLOW_VIEWS)/downham_nfc_FF.spef
+FLOW_VIEWS_RUN  = FLOW_CORNERS=$(2) VIEW=$(1) TIMING_MODE=$(3) VIEWS_DIR=$(FLOW_VIEWS) SPEF_DIR=$(FLOW_VIEWS) \
+                  $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/9_views_$(1)_$(3)_$(2).log 2>&1 \
+                  || (tail -20 $(FLOW_DIR)/logs/9_views_$(1)_$(3)_$(2).log; exit 1)
 
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-# Repairs what routing left, one mode a session on freshly extracted
-# parasitics, and writes a new final database and DEF. A mode without a
-# violation leaves the database as it is.
-.PHONY: eco
-eco: $(FLOW_DIR)/final.odb
-	cp $(FLOW_DIR)/final.odb $(FLOW_DIR)/8_eco_in.odb
-	stage_in=$(FLOW_DIR)/8_eco_in.odb; \
+$(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/downham_nfc_SS.spef flow/views.tcl flow/report_tree.tcl $(FLOW_SDC)
+	rm -f $@ $(FLOW_VIEWS)/*.lib $(FLOW_VIEWS)/*.sdc
+	$(call FLOW_VIEWS_RUN,abstract,SS,none)
+	for mode in full_rate compat_rate; do for corner in SS FF; do \
+	    $(call FLOW_VIEWS_RUN,lib,$$corner,$$mode); \
+	done; done
 	for mode in $(FLOW_MODES); do \
-	    ROUTED=$$stage_in SPEF_DIR=$(FLOW_DIR)/spef_eco $(FLOW_OPENROAD) flow/extract.tcl \
-	        > $(FLOW_DIR)/logs/8_eco_extract_$$mode.log 2>&1 || exit 1; \
-	    stage_out=$(FLOW_DIR)/8_eco_$$mode.odb; \
-	    FLOW_CORNERS="SS FF" TIMING_MODE=$$mode STAGE_IN=$$stage_in STAGE_OUT=$$stage_out SPEF_DIR=$(FLOW_DIR)/spef_eco \
-	        $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/8_eco_$$mode.log 2>&1 \
-	        || (tail -20 $(FLOW_DIR)/logs/8_eco_$$mode.log; exit 1); \
-	    grep -E "(before ECO|limit|no violation|rerouted)" $(FLOW_DIR)/logs/8_eco_$$mode.log; \
-	    stage_in=$$stage_out; \
-	done; \
-	cp $$stage_in $(FLOW_DIR)/final.odb; \
-	cp $${stage_in%.odb}.def $(FLOW_DIR)/final.def
+	    $(call FLOW_VIEWS_RUN,sdc,SS,$$mode); \
+	done
+	for file in $(FLOW_VIEW_FILES); do test -s $$file || { echo "view $$file not written"; exit 1; }; done
+	$(call flow_report,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/logs/9_timing.log,$(FLOW_VIEWS))
+	touch $@
 
-.PHONY: synth floorplan place repair dplace cts route finish views flow-check flow-ci FORCE
+.PHONY: synth floorplan place repair dplace cts route eco finish views flow-check flow-ci FORCE
 FORCE:
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -204,8 +222,9 @@ repair:    $(FLOW_DIR)/4_repair.odb
 dplace:    $(FLOW_DIR)/5_dplace.odb
 cts:       $(FLOW_DIR)/6_cts.odb
 route:     $(FLOW_DIR)/7_route.odb
+eco:       $(FLOW_DIR)/8_eco.odb
 finish:    $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
-views:     $(FLOW_VIEWS)/downham_nfc.lef $(FLOW_DIR)/final.gds
+views:     $(FLOW_VIEWS)/views.done $(FLOW_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -110,10 +110,16 @@ modes     = ["scan_shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# One drive model for every port in every mode
+# One drive model for every port in every mode. Every input but ready/busy
+# is driven by the neighbor's x4 buffer; ready/busy (phy_rb_n) takes a fixed
+# 60 ps transition instead, which these limits cannot state, so it is left
+# out of the driver entry and the project's own check holds it.
+[[timing.port]]
+name   = ["clk_*", "rst_*", "scan_*", "cmd_*", "cpl_*", "ldpc_*", "phy_dq_*", "reg_*"]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name    = ["*"]
-driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
 # ---------------------------------------------------------------------------
@@ -123,3 +129,11 @@ load_ff = 2.0
 [[goal]]
 figure = "bench_bus_fill_pct"
 min    = 100.0
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: a 2:1 core at 54% starting utilization of
+# the frozen netlist (187.92 x 93.96 um core, 191.16 x 97.20 um die)
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 18600.0

@@ -45,7 +45,7 @@ clock-tree:
 	@mkdir -p $(TESTS_DIR)/clock
 	status=0; \
 	for corner in SS FF; do \
-	    for mode in full_rate compat_rate; do \
+	    for mode in full_rate compat_rate scan_shift; do \
 	        log=$(TESTS_DIR)/clock/$${mode}_$$corner.log; \
 	        DATABASE=$(CLOCK_DB) CORNER=$$corner TIMING_MODE=$$mode \
 	            $(TESTS_OPENROAD) tests/clock/clock_tree.tcl > $$log 2>&1 || status=1; \

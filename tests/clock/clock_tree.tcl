@@ -10,7 +10,8 @@ set skew_limit 80.0
 if {[info exists ::env(SKEW_LIMIT)]} { set skew_limit $::env(SKEW_LIMIT) }
 if {$corner ni {SS FF}} { error "corner $corner is neither SS nor FF" }
 
-# Clock, source port, insertion limit in ps (none where only skew binds)
+# Clock, source port, insertion limit in ps (none where only skew binds).
+# In scan shift clk_scan clocks all three trees and is one domain.
 set core_limit    350
 set channel_limit 380
 if {[info exists ::env(INSERTION_LIMIT)]} {
@@ -19,7 +20,8 @@ if {[info exists ::env(INSERTION_LIMIT)]} {
 }
 set domains [dict create \
     full_rate   [list [list clk_core clk_core $core_limit] [list clk_chan clk_phy_fast $channel_limit] {clk_reg clk_reg none}] \
-    compat_rate [list [list clk_chan clk_phy_slow $channel_limit]]]
+    compat_rate [list [list clk_chan clk_phy_slow $channel_limit]] \
+    scan_shift  [list {clk_scan clk_scan none}]]
 if {![dict exists $domains $mode]} { error "no clock domains listed for mode $mode" }
 
 # ============================================================================
