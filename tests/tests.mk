@@ -12,7 +12,6 @@ TESTS_DIR       = build/tests
 # Inputs, each a file that the flow writes
 NETLIST        ?= $(FLOW_DIR)/1_synth.v
 SYNTH_NETLIST  ?= $(FLOW_DIR)/1_synth.v
-SCAN_DB        ?= $(FLOW_DIR)/5_dplace.odb
 FINAL_DB       ?= $(FLOW_DIR)/final.odb
 CLOCK_DB       ?= $(FINAL_DB)
 SLVT_DB        ?= $(FINAL_DB)
@@ -33,7 +32,7 @@ xprop-sim:
 	FLOW_HOME=$(FLOW_HOME) tests/xprop/run_xprop.sh
 
 scan-sim:
-	FLOW_HOME=$(FLOW_HOME) tests/scan/run_scan.sh $(SCAN_DB)
+	FLOW_HOME=$(FLOW_HOME) tests/scan/run_scan.sh $(FINAL_DB)
 
 # ----------------------------------------------------------------------------
 # Database figures

@@ -10,7 +10,7 @@ fail() {
 }
 
 cd "$(dirname "$0")/../.."
-source_db=${1:-build/flow/5_dplace.odb}
+source_db=${1:-build/flow/final.odb}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 platform=$flow_home/platforms/asap7
 cell_models=$platform/verilog/stdcell
@@ -32,7 +32,7 @@ if ! SCAN_SOURCE=$source_db SCAN_WORK=$work PLATFORM_DIR=$platform \
     grep -E "^chain|^scan|ERROR|Error" "$work/trace.log" | head -20 || true
     fail "chain trace failed, see $work/trace.log"
 fi
-grep -E "^chain|^scan flops" "$work/trace.log"
+grep -E "^chain|^scan (flops|netlist)" "$work/trace.log"
 [[ -s $work/netlist.v ]] || fail "no netlist written"
 [[ $(wc -l < "$work/chains.txt") -eq 8 ]] || fail "$work/chains.txt does not hold 8 chains"
 
@@ -84,7 +84,22 @@ timeout "$run_limit" vvp -n "$work/scan.vvp" "${plusargs[@]}" > "$work/run.log" 
 # Verdict
 # ----------------------------------------------------------------------------
 grep "^SCAN chain" "$work/run.log" || true
-[[ $(grep -c "^SCAN chain [0-7] length" "$work/run.log") -eq 8 ]] || fail "not all 8 chains reported"
 grep -q "^SCAN FAIL" "$work/run.log" && fail "broken chains"
+
+# Every traced chain must come back with its traced length and its bits
+declare -A traced
+while read -r chain length parity; do
+    traced[$chain]=$length
+done < "$work/chains.txt"
+reported=0
+shifted=0
+while read -r chain length checked wrong unknown; do
+    [[ ${traced[$chain]:-} == "$length" ]] || fail "chain $chain simulated with $length flops, traced ${traced[$chain]:-none}"
+    [[ $checked -gt 0 && $wrong -eq 0 && $unknown -eq 0 ]] || fail "chain $chain: $checked bits checked, $wrong wrong, $unknown unknown"
+    reported=$((reported + 1))
+    shifted=$((shifted + checked))
+done < <(sed -nE 's/^SCAN chain ([0-7]) length ([0-9]+) inverts [01] checked ([0-9]+) wrong ([0-9]+) unknown ([0-9]+)$/\1 \2 \3 \4 \5/p' "$work/run.log")
+[[ $reported -eq 8 ]] || fail "$reported of 8 chains simulated"
 grep -q "^SCAN PASS$" "$work/run.log" || fail "no SCAN PASS in $work/run.log"
+echo "scan: 8 chains, $shifted bits shifted out and checked"
 echo "SCAN PASS"

@@ -27,25 +27,47 @@ if {[string match *.odb $source]} {
 set block [ord::get_db_block]
 if {$block eq "NULL"} { error "no design in $source" }
 
+# ----------------------------------------------------------------------------
+# Netlist for simulation
+# ----------------------------------------------------------------------------
+# Fill, tap and decap cells have supply pins alone. They are removed from
+# the in-memory copy before the netlist is written, because they have no
+# function to simulate and the routed design holds over a hundred thousand.
+set physical_only 0
+foreach inst [$block getInsts] {
+    set signals 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+    }
+    if {$signals == 0} {
+        odb::dbInst_destroy $inst
+        incr physical_only
+    }
+}
+puts "scan netlist: $physical_only physical-only cells left out"
+
 write_verilog $work/netlist.v
 
 # ============================================================================
 # Chain trace
 # ============================================================================
-# Finds where a scan net leads, through buffers and inverters: the SI pin
-# of a scan flop or a scan_out port. Returns a list of {kind object parity}.
+# Finds where a scan net leads, through buffers, hold buffers, inverters and
+# lockup latches: the SI pin of a scan flop or a scan_out port. Returns a
+# list of {kind object parity cells latches}, where cells counts the buffers
+# and inverters passed.
 proc scan_targets {net} {
     set found {}
-    set queue [list $net 0]
+    set queue [list [list $net 0 0 0]]
     set seen [dict create]
     while {[llength $queue]} {
-        set queue [lassign $queue net parity]
+        set queue [lassign $queue entry]
+        lassign $entry net parity cells latches
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
 
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-                lappend found [list port $bterm $parity]
+                lappend found [list port $bterm $parity $cells $latches]
             }
         }
         foreach iterm [$net getITerms] {
@@ -54,12 +76,21 @@ proc scan_targets {net} {
             set master [[$inst getMaster] getName]
             set pin    [[$iterm getMTerm] getName]
             if {[string match SDF* $master] && $pin eq "SI"} {
-                lappend found [list flop $inst $parity]
-            } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
-                set step [expr {$kind eq "INV" ? 1 : 0}]
+                lappend found [list flop $inst $parity $cells $latches]
+                continue
+            }
+
+            # A lockup latch passes the bit on within the same shift cycle
+            if {[regexp {^D[HL]L} $master] && $pin eq "D"} {
+                set output [$inst findITerm Q]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] $parity $cells [expr {$latches + 1}]]
+                }
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
+                set step [expr {[string match *INV $kind] ? 1 : 0}]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet] [expr {$parity ^ $step}]
+                        lappend queue [list [$output getNet] [expr {$parity ^ $step}] [expr {$cells + 1}] $latches]
                     }
                 }
             }
@@ -85,18 +116,22 @@ for {set i 0} {$i < $chains} {incr i} {
         continue
     }
 
-    set net    [$port getNet]
-    set length 0
-    set parity 0
-    set end    ""
+    set net     [$port getNet]
+    set length  0
+    set parity  0
+    set cells   0
+    set latches 0
+    set end     ""
     while {$length <= $scan_flops} {
         set targets [scan_targets $net]
         if {[llength $targets] != 1} {
             puts "chain $i: [llength $targets] scan loads after $length flops on net [$net getName]"
             break
         }
-        lassign [lindex $targets 0] kind object step
-        set parity [expr {$parity ^ $step}]
+        lassign [lindex $targets 0] kind object step passed locked
+        set parity  [expr {$parity ^ $step}]
+        set cells   [expr {$cells + $passed}]
+        set latches [expr {$latches + $locked}]
         if {$kind eq "port"} {
             set end [$object getName]
             break
@@ -115,7 +150,8 @@ for {set i 0} {$i < $chains} {incr i} {
         incr broken
         continue
     }
-    puts [format "chain %d: %5d flops, inverts %d" $i $length $parity]
+    puts [format "chain %d: %5d flops, %4d buffers and inverters, %d lockup latches, inverts %d" \
+        $i $length $cells $latches $parity]
     puts $report "$i $length $parity"
     incr on_chains $length
 }

@@ -104,36 +104,127 @@ fi
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
+# The plain switch and the two reset cases run side by side from one build.
+# The core reset falls in the clock stop of switches 1 and 30, so that the
+# vectors sent between them run after the first reset. The channel reset
+# falls in switches 1, 2 and 6, which cover both directions and a read whose
+# words return late.
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-status=0
-timeout "$run_limit" "$work/obj/switch_sim" +test=rate_switch +switch_only +period_ns="$period" > "$work/run.log" 2>&1 || status=$?
-[[ $status -ne 124 ]] || fail "time-out after $run_limit s, see $work/run.log"
-[[ $status -eq 0 ]] || fail "simulator exit $status, see $work/run.log"
+cases=(plain core chan)
+declare -A case_args=(
+    [plain]=""
+    [core]="+reset_in_switch=core +reset_at=1,30"
+    [chan]="+reset_in_switch=chan +reset_at=1,2,6"
+)
+declare -A pids
+for name in "${cases[@]}"; do
+    # shellcheck disable=SC2086
+    timeout "$run_limit" "$work/obj/switch_sim" +test=rate_switch +switch_only +period_ns="$period" \
+        ${case_args[$name]} > "$work/$name.log" 2>&1 &
+    pids[$name]=$!
+done
+
+declare -A exits
+for name in "${cases[@]}"; do
+    status=0
+    wait "${pids[$name]}" || status=$?
+    exits[$name]=$status
+done
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-grep "^SWITCH short" "$work/run.log" || true
-grep -q "BENCH FAIL" "$work/run.log" && { grep "BENCH FAIL" "$work/run.log" | head -10; fail "bench reports errors"; }
-[[ $(grep "^BENCH" "$work/run.log" | tail -1) == "BENCH PASS" ]] || fail "no BENCH PASS, see $work/run.log"
+failed=0
 
-figures=$(grep "^SWITCH phases" "$work/run.log") || fail "no phase figures in $work/run.log"
-read -r phases shortest short switches < <(
-    echo "$figures" | sed -nE 's/^SWITCH phases ([0-9]+) shortest_ps (-?[0-9]+) short ([0-9]+) switches ([0-9]+)$/\1 \2 \3 \4/p')
-[[ -n ${switches:-} ]] || fail "unparsed figure line: $figures"
+case_fail() {
+    echo "switch $kind $1: FAIL: $2"
+    failed=1
+}
 
-summary=$(grep -E "vectors completed .* read sectors checked" "$work/run.log") || fail "no bench summary in $work/run.log"
-read -r lost aborted sectors < <(
-    echo "$summary" | sed -nE 's/.*, ([0-9]+) lost to a core reset, ([0-9]+) pages aborted, ([0-9]+) read sectors checked.*/\1 \2 \3/p')
-[[ -n ${sectors:-} ]] || fail "unparsed summary line: $summary"
+# Exit status, bench verdict and the phase figures that every case prints.
+# Sets phases, shortest, short and switches, and returns 1 on a fault.
+common_figures() {
+    local name=$1 log=$work/$1.log figures
+    phases="" shortest="" short="" switches=""
+    [[ ${exits[$name]} -ne 124 ]] || { case_fail "$name" "time-out after $run_limit s, see $log"; return 1; }
+    [[ ${exits[$name]} -eq 0 ]] || { case_fail "$name" "simulator exit ${exits[$name]}, see $log"; return 1; }
+    grep "^SWITCH short" "$log" || true
+    if grep -q "BENCH FAIL" "$log"; then
+        grep "BENCH FAIL" "$log" | head -10
+        case_fail "$name" "bench reports errors, see $log"
+        return 1
+    fi
+    [[ $(grep "^BENCH" "$log" | tail -1) == "BENCH PASS" ]] || { case_fail "$name" "no BENCH PASS, see $log"; return 1; }
+    figures=$(grep "^SWITCH phases" "$log") || { case_fail "$name" "no phase figures in $log"; return 1; }
+    read -r phases shortest short switches < <(echo "$figures" |
+        sed -nE 's/^SWITCH phases ([0-9]+) shortest_ps (-?[0-9]+) short ([0-9]+) switches ([0-9]+)$/\1 \2 \3 \4/p')
+    [[ -n $switches ]] || { case_fail "$name" "unparsed figure line: $figures"; return 1; }
+}
 
-echo "switch $kind: shortest channel clock phase $shortest ps over $phases phases, $switches rate switches"
-echo "switch $kind: $sectors read sectors checked, $lost vectors lost, $aborted pages aborted"
+# Plain switch
+if common_figures plain; then
+    log=$work/plain.log
+    summary=$(grep -E "vectors completed .* read sectors checked" "$log") || summary=""
+    lost="" aborted="" sectors=""
+    read -r lost aborted sectors < <(
+        echo "$summary" | sed -nE 's/.*, ([0-9]+) lost to a core reset, ([0-9]+) pages aborted, ([0-9]+) read sectors checked.*/\1 \2 \3/p')
+    echo "switch $kind: shortest channel clock phase $shortest ps over $phases phases, $switches rate switches"
+    echo "switch $kind: ${sectors:-no} read sectors checked, ${lost:-no} vectors lost, ${aborted:-no} pages aborted"
+    if [[ -z $sectors ]]; then case_fail plain "unparsed bench summary in $log"
+    elif [[ $phases -eq 0 ]]; then case_fail plain "no channel clock phase measured"
+    elif [[ $short -ne 0 || $shortest -lt 625 ]]; then case_fail plain "$short channel clock phases under 625 ps, shortest $shortest ps"
+    elif [[ $switches -lt 2 ]]; then case_fail plain "$switches rate switches seen, expected full, compatibility and full again"
+    elif [[ $sectors -eq 0 ]]; then case_fail plain "no read sector was checked"
+    elif [[ $lost -ne 0 || $aborted -ne 0 ]]; then case_fail plain "sectors lost"
+    else echo "switch $kind plain: PASS"
+    fi
+fi
 
-[[ $phases -gt 0 ]] || fail "no channel clock phase measured"
-[[ $short -eq 0 ]] || fail "$short channel clock phases under 625 ps"
-[[ $shortest -ge 625 ]] || fail "shortest phase $shortest ps"
-[[ $switches -ge 2 ]] || fail "$switches rate switches seen, expected full, compatibility and full again"
-[[ $sectors -gt 0 ]] || fail "no read sector was checked"
-[[ $lost -eq 0 && $aborted -eq 0 ]] || fail "sectors lost"
+# Resets inside a switch
+for name in core chan; do
+    log=$work/$name.log
+    common_figures $name || continue
+    grep "^SWITCH $name reset [0-9]" "$log" | sed "s/^SWITCH /switch $kind /" || true
+    grep "^SWITCH error" "$log" | head -20 | sed "s/^SWITCH /switch $kind $name: /" || true
+
+    injected="" window_shortest="" sectors_aborted="" errors=""
+    read -r injected planned inside kept window_phases window_shortest < <(sed -nE \
+        "s/^SWITCH $name reset resets ([0-9]+) of ([0-9]+) inside ([0-9]+) rate_kept ([0-9]+) window_phases ([0-9]+) window_shortest_ps (-?[0-9]+)$/\1 \2 \3 \4 \5 \6/p" "$log")
+    read -r vectors pages pages_done pages_dropped pages_aborted sectors sectors_done sectors_dropped sectors_aborted < <(sed -nE \
+        "s/^SWITCH $name reset vectors ([0-9]+) pages ([0-9]+) completed ([0-9]+) dropped ([0-9]+) aborted ([0-9]+) sectors ([0-9]+) completed ([0-9]+) dropped ([0-9]+) aborted ([0-9]+)$/\1 \2 \3 \4 \5 \6 \7 \8 \9/p" "$log")
+    read -r duplicated unaccounted stray errors < <(sed -nE \
+        "s/^SWITCH $name reset duplicated ([0-9]+) unaccounted ([0-9]+) stray ([0-9]+) errors ([0-9]+)$/\1 \2 \3 \4/p" "$log")
+    done_vectors="" lost=""
+    read -r done_vectors lost < <(sed -nE \
+        's/.*\] ([0-9]+) vectors completed \([0-9]+ with failed pages\), ([0-9]+) lost to a core reset.*/\1 \2/p' "$log")
+    if [[ -z ${window_shortest:-} || -z ${sectors_aborted:-} || -z ${errors:-} || -z ${lost:-} ]]; then
+        case_fail $name "unparsed reset figures in $log"
+        continue
+    fi
+
+    echo "switch $kind $name: $injected of $planned resets inside the clock stop ($inside), rate reached after $kept," \
+        "shortest phase $window_shortest ps near the resets and $shortest ps over the run"
+    echo "switch $kind $name: in flight $vectors vectors, $pages pages ($pages_done completed, $pages_dropped dropped," \
+        "$pages_aborted aborted), $sectors sectors ($sectors_done completed, $sectors_dropped dropped, $sectors_aborted aborted)," \
+        "$duplicated duplicated, $unaccounted unaccounted"
+    echo "switch $kind $name: $done_vectors vectors completed and $lost lost over the run"
+
+    if [[ $errors -ne 0 || $stray -ne 0 ]]; then case_fail $name "$errors accounting or timing errors"
+    elif [[ $planned -eq 0 || $injected -ne $planned || $inside -ne $planned ]]; then case_fail $name "$inside of $planned resets inside a clock stop"
+    elif [[ $kept -ne $planned ]]; then case_fail $name "the switch reached its new rate after $kept of $planned resets"
+    elif [[ $phases -eq 0 || $window_phases -eq 0 ]]; then case_fail $name "no channel clock phase measured near the resets"
+    elif [[ $short -ne 0 || $shortest -lt 625 || $window_shortest -lt 625 ]]; then case_fail $name "$short channel clock phases under 625 ps, shortest $shortest ps"
+    elif [[ $vectors -eq 0 || $sectors -eq 0 ]]; then case_fail $name "no sector in flight at the resets"
+    elif [[ $duplicated -ne 0 || $unaccounted -ne 0 ]]; then case_fail $name "$duplicated duplicated and $unaccounted unaccounted"
+    elif [[ $((pages_done + pages_dropped + pages_aborted)) -ne $pages ||
+            $((sectors_done + sectors_dropped + sectors_aborted)) -ne $sectors ]]; then case_fail $name "outcomes do not add up"
+    elif [[ $done_vectors -eq 0 ]]; then case_fail $name "no vector completed after the resets"
+    elif [[ $name == core && $pages_dropped -eq 0 ]]; then case_fail $name "no page in flight was dropped by a core reset"
+    elif [[ $name == core && $pages_aborted -ne 0 ]]; then case_fail $name "pages aborted by a core reset"
+    elif [[ $name == chan && ( $pages_dropped -ne 0 || $lost -ne 0 ) ]]; then case_fail $name "vectors lost to a channel reset"
+    else echo "switch $kind $name: PASS"
+    fi
+done
+
+[[ $failed -eq 0 ]] || fail "see $work"
 echo "SWITCH PASS"
