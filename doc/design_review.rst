@@ -330,8 +330,10 @@ or run that covers it. A bench run is named by its ``+test`` argument.
        the switch in progress finishes, and the scheduler waits for the
        acknowledge before it issues again.
      - Switch simulation (``make switch-sim``) on the RTL and the final
-       netlist. A core reset inside a switch is a case still to be added to
-       that simulation.
+       netlist, with core resets in switches 1 and 30 and channel resets in
+       switches 1, 2 and 6, each asserted between clock edges while the
+       channel clock is stopped. The resets do not land in the wait for the
+       last phase or in the ``phy_rate`` update, which the ports do not show.
    * - V3
      - medium
      - The core copy of write protect had no reset, so ``phy_wp_n`` was

@@ -204,10 +204,10 @@ $(FLOW_VIEWS)/views.done: $(FLOW_VIEWS)/downham_nfc_SS.spef flow/views.tcl flow/
 	rm -f $@ $(FLOW_VIEWS)/*.lib $(FLOW_VIEWS)/*.sdc
 	$(call FLOW_VIEWS_RUN,abstract,SS,none)
 	for mode in full_rate compat_rate; do for corner in SS FF; do \
-	    $(call FLOW_VIEWS_RUN,lib,$$corner,$$mode); \
+	    $(call FLOW_VIEWS_RUN,lib,$${corner},$${mode}); \
 	done; done
 	for mode in $(FLOW_MODES); do \
-	    $(call FLOW_VIEWS_RUN,sdc,SS,$$mode); \
+	    $(call FLOW_VIEWS_RUN,sdc,SS,$${mode}); \
 	done
 	for file in $(FLOW_VIEW_FILES); do test -s $$file || { echo "view $$file not written"; exit 1; }; done
 	$(call flow_report,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/logs/9_timing.log,$(FLOW_VIEWS))

@@ -26,6 +26,7 @@ estimate_parasitics -placement
 
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set max_cells    40
+set skew_limit   80.0
 
 # ----------------------------------------------------------------------------
 # Register clock pins of each domain
@@ -148,6 +149,9 @@ foreach leg {chan reg} {
     if {[dict get $added $leg] == $max_cells} {
         error "scan leg $leg: still short of the core tree after $max_cells delay cells"
     }
+    if {[dict get $added $leg] == 0 && $best > $skew_limit} {
+        error [format "scan leg %s: no delay cell narrows its %.1f ps spread with the core tree" $leg $best]
+    }
 }
 dict for {domain count} $added {
     puts "scan leg $domain: $count delay cells ([$delay_master getName])"
@@ -157,5 +161,8 @@ detailed_placement
 estimate_parasitics -placement
 report_arrivals after
 check_placement -verbose
+if {[spread] > $skew_limit} {
+    error [format "scan clock spread %.1f ps after balancing, over the %.0f ps limit" [spread] $skew_limit]
+}
 
 write_db $::env(STAGE_OUT)
