@@ -56,4 +56,4 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_place.odb
 
 .PHONY: ci
-ci: signoff-ci flow-ci early
+ci: signoff-ci cpl-checks flow-ci early

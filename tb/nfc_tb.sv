@@ -1543,7 +1543,7 @@ module nfc_tb;
     next_vector  = read_again(stuck_vector);
     while (vectors[stuck_vector].state != V_DONE) @(posedge clk_core);
     wait_ns(1500.0);
-    u_nand.busy_stuck[13] = 0;
+    u_nand.release_stuck(13);
     wait (phy_rb_n[13]);
     ready_cycle = core_cycle;
     wait_idle(30000.0);
@@ -1638,10 +1638,11 @@ module nfc_tb;
   endtask
 
   task automatic test_order();
-    int held;
-    int busy_vector;
-    int single;
-    int vector;
+    int  held;
+    int  busy_vector;
+    int  single;
+    int  vector;
+    real start;
     configure(1, 16'h0000, 96, 24'hFF_FFFF, 32);
     result_delay_max = 1;
 
@@ -1707,6 +1708,20 @@ module nfc_tb;
     single = read_factory(16'h0003, 1);
     wait_idle(20000.0);
     read_status_bytes(single, 0);
+    check_statistics();
+
+    // Every decode result of a one-sector read on all dies is held until the
+    // last sector has reached the codec, then returned in consecutive cycles,
+    // so the page statuses of one vector leave the codec side back to back.
+    note("order: decode results of one vector returned back to back");
+    hold_results = 1;
+    single       = read_factory(16'hFFFF, 1);
+    start        = $realtime;
+    while (u_codec.result_tag.size() < vectors[single].count && $realtime - start < 20000.0) @(posedge clk_core);
+    if (u_codec.result_tag.size() < vectors[single].count)
+      fail($sformatf("%0d of %0d decode results waiting at the codec", u_codec.result_tag.size(), vectors[single].count));
+    hold_results = 0;
+    wait_idle(20000.0);
     check_statistics();
   endtask
 
@@ -1899,6 +1914,10 @@ module nfc_tb;
     if (test_name == "workload") begin
       if (fill_span > 0) $display("FIGURE bus_fill_pct %0.2f", 100.0 * real'(fill_words) / real'(fill_span));
       else fail("no data phase was measured");
+    end
+    if (closing_reports > 0) begin
+      -> run_closing;
+      while (closing_reported < closing_reports) @(report_closed);
     end
     summary();
     if (errors == 0) $display("BENCH PASS");

@@ -381,7 +381,7 @@ module nfc_tb_codec
       end
       ldpc_res_valid = 1'b0;
     end
-    if (ldpc_res_valid) return;
+    if (ldpc_res_valid || hold_results) return;
     if (result_tag.size() == 0 || result_due[0] > core_cycle) return;
     if (!flushing && chance(stall_percent)) return;
     ldpc_res_valid = 1'b1;

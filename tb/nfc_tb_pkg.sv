@@ -55,6 +55,13 @@ package nfc_tb_pkg;
     $display("[%0.3f ns] %s", now, text);
   endfunction
 
+  // An outer bench that probes the design on RTL registers its end-of-run
+  // reports here, and the bench waits for them before its verdict.
+  int   closing_reports  = 0;
+  int   closing_reported = 0;
+  event run_closing;
+  event report_closed;
+
   // ==========================================================================
   // Random numbers
   // ==========================================================================
@@ -97,6 +104,7 @@ package nfc_tb_pkg;
   real    rd_hold_ns        = 0.0;
   bit     hold_cpl          = 0;       // cpl_ready low
   bit     hold_codec        = 0;       // ldpc_wr_req_ready and ldpc_rd_ready low
+  bit     hold_results      = 0;       // no new decode result offered
   int     wr_hold_tag       = -1;      // program words of this sector stop after the 40th
   bit     replay_stale      = 0;       // codec keeps sending the open sector's old words after a core reset
   int     flush_ack_delay   = 0;       // core cycles before ldpc_flush_ack rises

@@ -16,9 +16,9 @@ FINAL_DB       ?= $(FLOW_DIR)/final.odb
 CLOCK_DB       ?= $(FINAL_DB)
 SLVT_DB        ?= $(FINAL_DB)
 
-.PHONY: own-checks switch-sim xprop-sim scan-sim clock-tree slvt-share ready-busy
+.PHONY: own-checks switch-sim xprop-sim scan-sim cpl-checks clock-tree slvt-share ready-busy
 
-own-checks: switch-sim xprop-sim scan-sim clock-tree slvt-share ready-busy
+own-checks: switch-sim xprop-sim scan-sim cpl-checks clock-tree slvt-share ready-busy
 
 # ----------------------------------------------------------------------------
 # Simulations
@@ -33,6 +33,10 @@ xprop-sim:
 
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) tests/scan/run_scan.sh $(FINAL_DB)
+
+# Completion unit latency and retire rate at its record input, on the RTL
+cpl-checks:
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) CPL_WORK=$(TESTS_DIR)/cpl tb/run_cpl_checks.sh
 
 # ----------------------------------------------------------------------------
 # Database figures
