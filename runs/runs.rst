@@ -13,4 +13,6 @@ Run    Commit   Stage reached     WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC
 r01    cafca43  detailed place    -5.8      -10.6      36.0 (SS)   \-        \-     17,657 (58.2%)  r01_first_placement.rst
 r02    314d718  sign-off (whole)  +18.4     0          -2.2 (FF)   0         0      17,657 (61.9%)  r02_first_signoff.rst
 r03    45bcf86  sign-off (OPEN)   +30.6     0          +6.2 (FF)   0         0      17,657 (63.0%)  r03_signoff_current_rtl.rst
+r04    62d1d09  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0      17,657 (62.3%)  r04_scan_balance_eco.rst
+r05    308e832  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0      17,657 (62.3%)  r05_clean_checkout.rst
 =====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================
