@@ -10,50 +10,72 @@ the LDPC codec through four two-clock sector buffers, and returns one 96-bit
 completion per vector in submission order. The core clock is 850 MHz. The
 block holds 13 SRAM macros and about 44,000 placed cells.
 
-![Routed block, run r03](runs/layout.png)
+![Routed block, run r05](runs/layout.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst), its ports and
-registers in [doc/interface.rst](doc/interface.rst), and the review of the
-plan in [doc/design_review.rst](doc/design_review.rst). Run records are in
+registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
+[doc/design_review.rst](doc/design_review.rst) and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst). Run records are in
 [runs/](runs/runs.rst).
 
 ## Status
 
-The RTL is frozen at commit `45bcf86`. The figures below come from run r03,
-built from commit `a945b95` (that RTL and the flow scripts of that commit) and
-judged by two whole runs of the sign-off command in all three modes at SS, TT
-and FF ([runs/r03_signoff_current_rtl.rst](runs/r03_signoff_current_rtl.rst)).
-The block is **not signed off**. The last whole run, recorded in
-`runs/signoff.csv`, ended `SIGNOFF OPEN downham_nfc (not signed off): 27
-passed; open: sdc`. The one open item is the ready/busy driving cell of the
-`sdc` check, which the specification replaces by a fixed 60 ps transition.
-That item is listed in
-`signoff/pending` as a fault of the command, and the project's own
-`tests/ready_busy` check confirms the 60 ps transition in every mode.
+Release 1.0 is commit `308e832`. Its release run is run r05, one
+`make signoff` of a clean checkout of that commit with an empty `build/`
+([runs/r05_clean_checkout.rst](runs/r05_clean_checkout.rst),
+[runs/release_1.0.rst](runs/release_1.0.rst)). Every figure below comes from
+r05 unless the row says otherwise. The block is **not signed off**. The whole
+run ended `SIGNOFF OPEN downham_nfc (not signed off): 28 passed; open: sdc`,
+and the release bars (`signoff run ... --release`) ended `SIGNOFF FAIL
+downham_nfc (not signed off): 28 passed; failed: sdc`. The one open item is
+the ready/busy driving cell of the `sdc` check. The specification gives
+`phy_rb_n` a fixed 60 ps transition instead, and the locked driver entry
+leaves it out, but the command still asks for a driving cell. The item stands
+in `signoff/pending` as a fault of the command, and the project's
+`tests/ready_busy` check confirms the 60 ps transition in every mode. The
+project's own checks all passed in r05.
 
-| Target | Limit | Measured (r03) | State |
+| Target | Limit | Measured (r05, commit 308e832) | State |
 |---|---|---|---|
-| Setup at SS, every mode | 0 ps slack at 1.176 ns core, 1.25/3.0 ns channel | +30.6 ps (full and compatibility rate), +459 ps (scan shift) | met |
-| Hold at SS and FF, every mode | 0 ps slack | +6.2 ps (scan shift, FF), +7.1 ps (functional, FF) | met |
-| Uncertainty | setup 3% of period, hold 10 ps | in every SDC, sign-off `sdc` items | met |
-| Clock skew | 80 ps per domain, channel at both rates | core 29.7, channel 24.6 and 25.2 (both rates), register 19.1 ps | met |
-| Core insertion | 350 ps from its pin | 294 ps (SS) | met |
-| Channel insertion | 380 ps from the PHY pin through the mux | 217 ps (SS) | met |
-| SLVT share | at most 25% of cells | 14.0% | met |
-| Static IR drop | 2% per rail | 1.46% VDD, 1.05% VSS | met |
+| Setup at SS, every mode | 0 ps slack at 1.176 ns core, 1.25/3.0 ns channel, 10 ns register and scan | +41.9 ps (full and compatibility rate), +454.9 ps (scan shift) | met |
+| Hold at SS and FF, every mode | 0 ps slack | +8.8 ps functional (FF), +5.6 ps scan shift (FF) | met |
+| Uncertainty | setup 3% of each period, hold 10 ps | in every SDC, sign-off `sdc` items | met |
+| Skew, every domain | 80 ps | core 28.9, register 18.8, channel 24.4 ps at both rates | met |
+| Skew of `clk_scan` in scan shift | 80 ps | 28.9 ps (SS), 35.4 ps (FF) | met |
+| Core insertion | 350 ps from its pin | 293.1 ps (SS) | met |
+| Channel insertion | 380 ps from the PHY pin through the mux | 217.4 ps (SS), both rates | met |
+| Port budgets | 590 ps core streams, 440 ps / 1.05 ns PHY, 4.5 ns register, minimum 40 and 30 ps | in every SDC, timed in the slack items | met |
+| Drive and load | x4 buffer on inputs, 2 fF on outputs, one model in every mode | sign-off `sdc` items | met |
+| Ready/busy input | fixed 60 ps transition | 60 ps in every mode (project check); sign-off `sdc` asks for a driving cell | open (command) |
+| SLVT share | at most 25% of cells | 14.11% | met |
+| Static IR drop | 2% per rail (block share) | 1.46% VDD, 1.05% VSS | met |
 | Slew, capacitance | Liberty limits | no pin over | met |
-| Rate switch, RTL and final netlist | no phase under 625 ps, no lost sector | 625 ps over 102,659 phases, 29 switches, none lost | met |
+| Rate switch, RTL and final netlist | no phase under 625 ps, no lost sector | 625 ps over 102,659 phases and 29 switches, none lost; core and channel resets inside switches, every sector accounted for | met |
 | Bus fill in data phases | 100% | 100% (`+test=workload`) | met |
-| Outline | 2:1 at 54% starting utilization | 187.92 x 93.96 um core at 54.0% | met |
+| Completion latency | 5 core cycles from the last page status entering the completion unit | 3 cycles (`make cpl-checks`) | met |
+| Completion retire rate | one record per cycle to one vector | 1 cycle between records (`make cpl-checks`) | met |
+| Outline | 2:1 at 54% starting utilization | core 187.92 x 93.96 um at 54.0% | met |
+| Die area | at most 18,600 um2 | 18,581 um2 (191.16 x 97.20 um) | met |
+| Size | about 50,000 placed cells, 13 SRAM macros | 43,822 placed cells, 13 macros | as built |
 | Signal layers | M1 to M7 | no signal above M7 | met |
 | DRC, LVS | no error beyond a stock block's | pass | met |
-| Bench on RTL and netlists, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 97.5% and 95.5%; pass | met |
-| Ready/busy input | fixed 60 ps transition | 60 ps in every mode (project check); sign-off `sdc` asks for a driving cell | open (command) |
+| Scan | every chain shifts on the final netlist | 8 chains (1,185 x 5, 1,184, 569, 193), pass | met |
+| Reset | no control output unknown after reset | 1,893 checks, none unknown | met |
+| Bench on RTL and netlists, coverage, mutants | every run; 90% lines and branches; 85% and 70% | pass; 97.5% and 95.5%; 96.7% and 85% | met |
 
 The block is flat, so flat timing is the sign-off run's own. Figures that
 involve the SRAM macros rest on their typical-only Liberty views and are
-estimates. The scan clock reaches its registers with 161 ps of spread in scan
-shift, which the functional skew targets do not cover.
+estimates.
+
+Still open besides the `sdc` item:
+
+* The bench runs took 48 s together in r05, with other checks beside them,
+  against the 40 s that the sign-off command notes.
+* Four mutants survive the bench, one of 30 in the whole draw and three of 20
+  in the control draw (listed in the r05 record). Each needs a better test.
+* The completion latency and retire rate are measured in a top of their own
+  (`tb/nfc_cpl_tb.sv`, four tests), because the sign-off bench may not reach
+  inside the block. The sign-off bench measures 6 cycles at the ports.
 
 ## Building
 
@@ -65,16 +87,31 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | Command | Result |
 |---|---|
 | `.ci/run` | the test command of continuous integration, which runs `make ci` |
-| `make ci` | lock, design, bench, mutants and coverage; the flow through global placement with its checks; `signoff run --early` on the placed database |
+| `make ci` | lock, design, bench, mutants and coverage; the completion-unit checks; the flow through global placement with its checks; `signoff run --early` on the placed database |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
-| `make synth` ... `make finish` | one flow stage each: synth, floorplan, place, repair, dplace, cts, route, finish |
-| `make views` | GDS, LEF abstract, Liberty per corner, netlist and SPEF under `build/flow/views` |
-| `make eco` | timing repair on the routed database |
+| `make synth` ... `make finish` | one flow stage each: synth, floorplan, place, repair, dplace, cts, route, eco, finish |
+| `make eco` | the ECO stage: repairs what routing left, mode by mode, and writes `8_eco.odb` (a copy when nothing is violated) |
+| `make views` | the hand-off views below |
 | `make signoff` | every stage from the sources, the whole sign-off run, then `make own-checks` |
-| `make own-checks` | rate switch, four-state reset, scan shift, clock tree, SLVT share and ready/busy checks |
+| `make own-checks` | rate switch, four-state reset, scan shift, completion unit, clock tree, SLVT share and ready/busy checks |
 
 `build/` holds every generated file and is rebuilt from the committed sources.
+
+## Views
+
+`make views` writes the hand-off views from the database of the ECO stage, one
+mode and corner a session, into `build/flow/views/`. None is committed.
+
+| View | File | Target |
+|---|---|---|
+| Layout (SRAM macros as empty cells) | `build/flow/final.gds` | `make finish` |
+| Abstract | `downham_nfc.lef` | `make views` |
+| Timing models | `downham_nfc_full_rate_SS.lib`, `_full_rate_FF.lib`, `_compat_rate_SS.lib`, `_compat_rate_FF.lib` | `make views` |
+| Netlist | `downham_nfc.v` | `make views` |
+| Parasitics | `downham_nfc_SS.spef`, `downham_nfc_FF.spef` | `make build/flow/views/downham_nfc_SS.spef` |
+| Constraints | `downham_nfc_full_rate.sdc`, `_compat_rate.sdc`, `_scan_shift.sdc` | `make views` |
+| Routed database | `build/flow/final.odb` | `make finish` |
 
 ## Repository
 
