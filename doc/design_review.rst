@@ -358,4 +358,11 @@ or run that covers it. A bench run is named by its ``+test`` argument.
        and the core tree narrows. The functional clocks do not pass the
        cells.
      - ``make clock-tree`` (scan shift at SS and FF, 80 ps limit), and the
-       flow log of the tree stage (``6_scan_balance.log``)
+       flow log of the tree stage (``6_scan_balance.log``). Run r05: 7 cells
+       on the channel leg and 9 on the register leg, 16 in the final
+       database, and 28.9 ps of skew at SS and 35.4 ps at FF after routing,
+       with the functional insertion unchanged. The legs are sized from
+       arrivals at SS, so they track the trees only roughly at FF, where they
+       land early. The check measures ``clk_scan`` at every register, not
+       the leg arrivals alone. On the database of r03 it failed with
+       168.7 ps at SS.

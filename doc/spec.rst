@@ -1257,7 +1257,9 @@ gives SIGNOFF PASS and those checks pass. Until then each miss stands in
 ``signoff/pending`` with its figure.
 
 The measured figures of sections 7.1 and 8 come from runs r01 and r02,
-recorded in ``runs/``, and those of section 11.1 from the model runs. The pin,
+recorded in ``runs/``, and those of section 11.1 from the model runs. Release
+1.0 (commit ``308e832``) and its clean-checkout run r05 give the latest
+figures, which the README tables against the targets. The pin,
 macro and power figures of sections 6.2, 7.2 and 9 are derived, and are
 replaced by measured ones as later runs are recorded. The design is not signed
 off at this revision, and ``signoff/pending`` lists the open items.
@@ -1277,6 +1279,6 @@ Figure           Value
 Die              191.16 x 97.20 um, 18,581 um2
 Core             187.92 x 93.96 um, 17,657 um2
 Macros           4,565 um2 (13 macros)
-Placed cells     44,062, 6,456 um2 (run r03)
+Placed cells     44,062, 6,456 um2 (run r03), 43,822 (run r05)
 Utilization      54.0% at the start, 63.0% routed
 ===============  ==============================
