@@ -889,9 +889,11 @@ Clock          Corner  Registers  Insertion (ps)      Skew (ps)
 
 Every figure is inside its limit, with 28 ps of insertion left on the core
 clock at SS and 30 ps of skew left in the core domain. In scan shift the scan
-clock reaches every register through the three muxes, with 188 ps of spread
-between the earliest and the latest register at SS. The functional skew
-limits do not cover that spread, and the 10 ns shift period absorbs it.
+clock reaches every register through the three muxes. Before any balance it
+showed 188 ps of spread at SS in this run, and ``clk_scan`` is one domain, so
+the 80 ps skew limit applies to it. Delay cells on the scan legs into the
+channel and register muxes now balance the three trees (design review, row
+A1), and run r05 measured 28.9 ps at SS and 35.4 ps at FF after routing.
 
 
 9 Power
