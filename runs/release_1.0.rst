@@ -3,9 +3,10 @@ Release 1.0
 ===========
 
 Release 1.0 is commit ``308e832``. Its release run is run r05, the
-``make signoff`` of a clean checkout of that commit. Later commits change only
-documents and run records, which neither the flow nor the sign-off
-configuration reads.
+``make signoff`` of a clean checkout of that commit. Later commits change documents and
+run records, which neither the flow nor the sign-off configuration reads, and
+add two rows of the project's own to ``signoff/pending`` (the bench time and
+the surviving mutants), whose keys no check of the command judges.
 
 Verdict
 =======
