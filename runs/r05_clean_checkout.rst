@@ -78,18 +78,18 @@ Worst paths
 The worst path of each mode at SS and FF is in ``r05_worst_paths.txt``, with
 the lines of each path. They are these.
 
-===========  ======  =====  ==========  ===============================================================
-Mode         Check   Corner Slack (ps)  Path
-===========  ======  =====  ==========  ===============================================================
-functional   setup   SS     +41.9       core reset synchronizer to ``cpl_valid`` (590 ps output budget)
-functional   setup   FF     +200.0      the same path
-functional   hold    SS     +32.8       ``u_completion.count_word`` to ``counts`` of die 15
-functional   hold    FF     +8.8        ``u_codec.output_entry[2]`` to ``[1]``, scan input pin
-scan shift   setup   SS     +454.9      fast branch enable to its clock gate in the channel mux
-scan shift   setup   FF     +522.6      the same path
-scan shift   hold    SS     +19.1       ``reg_addr[2]`` to ``u_regs.core_op[0]``
-scan shift   hold    FF     +5.6        ``cmd_data[4]`` to ``u_intake.current_count[2]``
-===========  ======  =====  ==========  ===============================================================
+===========  ======  ======  ==========  ===============================================================
+Mode         Check   Corner  Slack (ps)  Path
+===========  ======  ======  ==========  ===============================================================
+functional   setup   SS      +41.9       core reset synchronizer to ``cpl_valid`` (590 ps output budget)
+functional   setup   FF      +200.0      the same path
+functional   hold    SS      +32.8       ``u_completion.count_word`` to ``counts`` of die 15
+functional   hold    FF      +8.8        ``u_codec.output_entry[2]`` to ``[1]``, scan input pin
+scan shift   setup   SS      +454.9      fast branch enable to its clock gate in the channel mux
+scan shift   setup   FF      +522.6      the same path
+scan shift   hold    SS      +19.1       ``reg_addr[2]`` to ``u_regs.core_op[0]``
+scan shift   hold    FF      +5.6        ``cmd_data[4]`` to ``u_intake.current_count[2]``
+===========  ======  ======  ==========  ===============================================================
 
 The setup margin is limited by the core reset. The synchronizer output
 launches at 284 ps and crosses 11 buffer and gate levels (about 505 ps) on
