@@ -6,7 +6,7 @@
 sign-off run's timing reports (OUT/timing/MODE/CORNER/{setup,hold}.rpt), as
 the text that a run record under runs/ carries.
 
-    runs/worst_paths.py build/signoff/downham_nfc > runs/r04/worst_paths.txt
+    runs/worst_paths.py build/signoff/downham_nfc > runs/r05_worst_paths.txt
 """
 
 import re
