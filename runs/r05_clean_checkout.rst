@@ -106,7 +106,10 @@ What failed or went unchecked
   (``signoff/pending``).
 * The bench runs took 48 s together in this run, against the 40 s that the
   command notes, with other checks beside them. They took 43 s in a run of
-  the bench alone while the flow ran beside it.
+  the bench alone while the flow ran beside it, and 46 s in ``.ci/run`` on a
+  clean clone of commit ``3d11d9e``, which passed in 27 minutes. The cut
+  from about 42 s to 25 s was measured on an idle machine and does not hold
+  under the load of a sign-off run.
 * Four mutants survive the bench: one of 30 in the whole draw
   (``rtl/nfc_chan_clock_mux.v:67``, ``!fast_stage2_q`` stuck at 1) and three
   of 20 in the control draw (``rtl/nfc_buffer_track.v:173``,

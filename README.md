@@ -70,12 +70,15 @@ estimates.
 Still open besides the `sdc` item:
 
 * The bench runs took 48 s together in r05, with other checks beside them,
-  against the 40 s that the sign-off command notes.
+  and 46 s in `.ci/run`, against the 40 s that the sign-off command notes.
 * Four mutants survive the bench, one of 30 in the whole draw and three of 20
   in the control draw (listed in the r05 record). Each needs a better test.
 * The completion latency and retire rate are measured in a top of their own
   (`tb/nfc_cpl_tb.sv`, four tests), because the sign-off bench may not reach
   inside the block. The sign-off bench measures 6 cycles at the ports.
+
+Continuous integration (`.ci/run`) passed on a clean clone of commit
+`3d11d9e` in 27 minutes.
 
 ## Building
 
