@@ -15,4 +15,5 @@ r02    314d718  sign-off (whole)  +18.4     0          -2.2 (FF)   0         0  
 r03    45bcf86  sign-off (OPEN)   +30.6     0          +6.2 (FF)   0         0      17,657 (63.0%)  r03_signoff_current_rtl.rst
 r04    62d1d09  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0      17,657 (62.3%)  r04_scan_balance_eco.rst
 r05    308e832  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0      17,657 (62.3%)  r05_clean_checkout.rst
+r06    bb36d68  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0      17,657 (62.3%)  r06_new_host.rst
 =====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================

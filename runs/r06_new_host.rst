@@ -1,0 +1,65 @@
+=================================
+Run r06: clean checkout, new host
+=================================
+
+Run r06 is ``make signoff THREADS=8 FLOW_THREADS=8`` in a fresh clone of
+commit ``bb36d68`` with an empty ``build/``, on a new host with version 1.6d
+of the sign-off command. Nothing that the flow or the sign-off configuration
+reads has changed since commit ``308e832`` (run r05). The run took 105
+minutes from synthesis to the project's own checks, in one go, and exited 0.
+
+Verdict
+=======
+
+The verdict is that of r05. The ready/busy driving cell was judged again by
+the new version of the command and still fails in every mode, although the
+locked driver entry leaves ``phy_rb_n`` out, so its two rows stay in
+``signoff/pending``.
+
+.. code-block:: text
+
+   OPEN  sdc          30 of 33 items passed, 963 s
+         fail driver/full_rate: phy_rb_n[0], phy_rb_n[10], phy_rb_n[11] and 13 more: no set_driving_cell for both edges, min and max
+   PASS  bench        19 of 19 items passed, 1338 s
+   PASS  mutants      2 of 2 items passed, 1701 s
+   SIGNOFF OPEN downham_nfc (not signed off): 28 passed; open: sdc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks passed: ``SWITCH PASS`` on the RTL and the final
+netlist (plain, core reset and channel reset inside switches), ``XPROP PASS``,
+``SCAN PASS``, ``CPL PASS``, the clock tree check, the SLVT share and the
+ready/busy transition in every mode.
+
+Results
+=======
+
+Every layout and timing figure equals that of r05, and the worst-path
+extract (``runs/worst_paths.py``) is the same text as
+``r05_worst_paths.txt``. The flow repeats exactly at a fixed thread count.
+
+==================================  =================  =================
+Figure                              r05                r06
+==================================  =================  =================
+Setup, functional, SS / FF          +41.9 / +200.0     +41.9 / +200.0
+Hold, functional, SS / FF           +32.8 / +8.8       +32.8 / +8.8
+Hold, scan shift, SS / FF           +19.1 / +5.6       +19.1 / +5.6
+``clk_scan`` skew, SS / FF          28.9 / 35.4        28.9 / 35.4
+Placed cells                        43,822             43,822
+Workload power, TT                  78.6 mW            78.6 mW
+Bench runs, sum of wall times       48 s               19.5 s
+Whole run                           153 min            105 min
+==================================  =================  =================
+
+The bench is unchanged from r05. Its twelve runs took 19.5 s together in
+the sign-off run of r06 (reset_chan 3.9 s, the others 1.0 to 2.0 s), and the
+command noted no excess. The 48 s of r05 came from the slower host, so the
+figure depends on the host and not only on the bench.
+
+What failed or went unchecked
+=============================
+
+* ``sdc``, the ready/busy driving cell, a fault of the command
+  (``signoff/pending``).
+* Four mutants survive the bench, the same four as in r05
+  (``rtl/nfc_chan_clock_mux.v:67``, ``rtl/nfc_buffer_track.v:173``,
+  ``rtl/nfc_cdc_fifo.v:144`` and ``rtl/nfc_codec_port.v:438``).
+* The release bars were not run on this build, since the release run is r05.

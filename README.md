@@ -32,8 +32,10 @@ the ready/busy driving cell of the `sdc` check. The specification gives
 `phy_rb_n` a fixed 60 ps transition instead, and the locked driver entry
 leaves it out, but the command still asks for a driving cell. The item stands
 in `signoff/pending` as a fault of the command, and the project's
-`tests/ready_busy` check confirms the 60 ps transition in every mode. The
-project's own checks all passed in r05.
+`tests/ready_busy` check confirms the 60 ps transition in every mode. Run
+r06 judged it again with version 1.6d of the command, with the same result.
+The project's own checks all passed in r05 and r06, and every layout and
+timing figure of r06 equals that of r05.
 
 | Target | Limit | Measured (r05, commit 308e832) | State |
 |---|---|---|---|
@@ -71,6 +73,9 @@ Still open besides the `sdc` item:
 
 * The bench runs took 48 s together in r05, with other checks beside them,
   and 46 s in `.ci/run`, against the 40 s that the sign-off command notes.
+  The same bench took 19.5 s in run r06 (commit `bb36d68`, a clean checkout
+  on a faster host, [runs/r06_new_host.rst](runs/r06_new_host.rst)), where the
+  command noted nothing, so the figure depends on the host.
 * Four mutants survive the bench, one of 30 in the whole draw and three of 20
   in the control draw (listed in the r05 record). Each needs a better test.
 * The completion latency and retire rate are measured in a top of their own
