@@ -54,12 +54,44 @@ the sign-off run of r06 (reset_chan 3.9 s, the others 1.0 to 2.0 s), and the
 command noted no excess. The 48 s of r05 came from the slower host, so the
 figure depends on the host and not only on the bench.
 
+Surviving mutants
+=================
+
+The four mutants that survive the bench were each planted in a scratch copy
+of the RTL, behind a plusarg, and every output port was traced in all twelve
+runs with and without it. No stimulus was found within the specification
+that changes the ports beyond what it allows, so no test was added and the
+four stay listed. The reasons below come from reading the RTL and from those
+traces, and none is a formal proof.
+
+* ``rtl/nfc_chan_clock_mux.v:67``, ``!fast_stage2_q`` stuck at 1. The slow
+  enable comes up one slow cycle early in some switches of seven runs. The
+  fast enable is off within two fast periods (2.5 ns) and the slow one needs
+  at least one slow period (3.0 ns), so the branches never overlap while both
+  PHY clocks run at their specified periods. In a sweep of the mux alone
+  they first overlapped with a fast period of 1.6 ns, outside the
+  specification.
+* ``rtl/nfc_buffer_track.v:173``, the clear of buffer 0's wait flag inverted.
+  A data-in phase starts one channel cycle early in four runs, which the
+  specification allows. The flag can stick only if buffer 1's data-in result
+  lands on the core edge that takes the same die's fill into buffer 0. Data-in
+  results lie at least 560 core cycles apart and a fill is taken within 16
+  cycles, and a probe found buffer 0 never free for that die at any of the
+  225 such results in the twelve runs.
+* ``rtl/nfc_cdc_fifo.v:144``, the Gray term of the write pointer's zero test
+  inverted. The ports do not change in any run. The unit reset handshake
+  repeats while a core reset is held and ends 3.5 ns later after release,
+  long before ``cmd_ready`` opens.
+* ``rtl/nfc_codec_port.v:438``, ``page_entry[0]`` stuck at 0 in the error
+  update. The ports do not change in any run. The extra write of a die's
+  error accumulator on a page's last sector is always replaced at the next
+  page's first sector, before any sector reads it.
+
 What failed or went unchecked
 =============================
 
 * ``sdc``, the ready/busy driving cell, a fault of the command
   (``signoff/pending``).
-* Four mutants survive the bench, the same four as in r05
-  (``rtl/nfc_chan_clock_mux.v:67``, ``rtl/nfc_buffer_track.v:173``,
-  ``rtl/nfc_cdc_fifo.v:144`` and ``rtl/nfc_codec_port.v:438``).
+* Four mutants survive the bench, the same four as in r05, for the reasons
+  above. They stay listed in ``signoff/pending``.
 * The release bars were not run on this build, since the release run is r05.

@@ -77,13 +77,16 @@ Still open besides the `sdc` item:
   on a faster host, [runs/r06_new_host.rst](runs/r06_new_host.rst)), where the
   command noted nothing, so the figure depends on the host.
 * Four mutants survive the bench, one of 30 in the whole draw and three of 20
-  in the control draw (listed in the r05 record). Each needs a better test.
+  in the control draw. No stimulus within the specification was found that
+  changes the ports beyond what it allows, so no better test was written. The
+  reasons, from port traces of each planted mutant and from the RTL, are in
+  the r06 record. None is a formal proof.
 * The completion latency and retire rate are measured in a top of their own
   (`tb/nfc_cpl_tb.sv`, four tests), because the sign-off bench may not reach
   inside the block. The sign-off bench measures 6 cycles at the ports.
 
 Continuous integration (`.ci/run`) passed on a clean clone of commit
-`3d11d9e` in 27 minutes.
+`ed8272e` with an empty `HOME` in 23 minutes.
 
 ## Building
 
