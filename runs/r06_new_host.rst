@@ -94,4 +94,6 @@ What failed or went unchecked
   (``signoff/pending``).
 * Four mutants survive the bench, the same four as in r05, for the reasons
   above. They stay listed in ``signoff/pending``.
-* The release bars were not run on this build, since the release run is r05.
+* The release bars, run again on this build with version 1.6d, fail the
+  same item, since a pending item counts as a failure under them:
+  ``SIGNOFF FAIL downham_nfc (not signed off): 28 passed; failed: sdc``.

@@ -21,6 +21,10 @@ left open fails.
    FAIL  sdc          30 of 33 items passed, 1816 s
    SIGNOFF FAIL downham_nfc (not signed off): 28 passed; failed: sdc; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Run r06, a clean checkout of commit ``bb36d68`` on a new host with version
+1.6d of the command, repeated every figure of r05, and the release bars on
+its build gave the same verdict line.
+
 The whole run of r05 gave ``SIGNOFF OPEN downham_nfc (not signed off): 28
 passed; open: sdc``, and the project's checks passed. The block is not
 signed off.
@@ -56,5 +60,7 @@ Open
 ====
 
 * The ``sdc`` driver item on ``phy_rb_n``, a fault of the command.
-* The bench time (48 s in r05 against 40 s) and four surviving mutants.
+* Four surviving mutants, for which no stimulus within the specification
+  was found (reasons in the r06 record). The bench took 48 s in r05 and
+  19.5 s in r06, against 40 s, so its time depends on the host.
 * SRAM timing and power rest on typical-only views and are estimates.
