@@ -71,11 +71,10 @@ estimates.
 
 Still open besides the `sdc` item:
 
-* The bench runs took 48 s together in r05, with other checks beside them,
-  and 46 s in `.ci/run`, against the 40 s that the sign-off command notes.
-  The same bench took 19.5 s in run r06 (commit `bb36d68`, a clean checkout
-  on a faster host, [runs/r06_new_host.rst](runs/r06_new_host.rst)), where the
-  command noted nothing, so the figure depends on the host.
+* The bench time depends on the host. The twelve runs took 19.5 s together
+  in run r06 (commit `bb36d68`, [runs/r06_new_host.rst](runs/r06_new_host.rst)),
+  under the 40 s that the sign-off command notes, but the same bench took
+  48 s in r05 and 46 s in `.ci/run` on the earlier, slower host.
 * Four mutants survive the bench, one of 30 in the whole draw and three of 20
   in the control draw. No stimulus within the specification was found that
   changes the ports beyond what it allows, so no better test was written. The
