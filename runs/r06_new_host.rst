@@ -91,7 +91,12 @@ What failed or went unchecked
 =============================
 
 * ``sdc``, the ready/busy driving cell, a fault of the command
-  (``signoff/pending``).
+  (``signoff/pending``). The check was run once more on the r06 build on
+  2026-12-22, alone (``signoff run signoff/downham_nfc.toml --only sdc``,
+  version 1.6d, 382 s), and gave the same result: 30 of 33 items passed,
+  and ``driver/full_rate``, ``driver/compat_rate`` and ``driver/scan_shift``
+  fail with "phy_rb_n[0], phy_rb_n[10], phy_rb_n[11] and 13 more: no
+  set_driving_cell for both edges, min and max".
 * Four mutants survive the bench, the same four as in r05, for the reasons
   above. They stay listed in ``signoff/pending``.
 * The release bars, run again on this build with version 1.6d, fail the
