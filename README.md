@@ -85,7 +85,7 @@ Still open besides the `sdc` item:
   inside the block. The sign-off bench measures 6 cycles at the ports.
 
 Continuous integration (`.ci/run`) passed on a clean clone of commit
-`8d69452` with an empty `HOME` in 18 minutes.
+`b70a63b` with an empty `HOME` in 14 minutes.
 
 ## Building
 
