@@ -36,6 +36,7 @@ lint:
 include flow/flow.mk
 include tests/tests.mk
 include eco/eco.mk
+include grade_1ghz/grade.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -1425,3 +1425,95 @@ the release database. The 76 removed cells are listed as placement
 exceptions. Its goals hold cells moved at 0 and cells added, cells removed and
 nets rerouted at twice the plan. Only ``ldpc_res_tag[3:0]`` stays listed as an
 unread input.
+
+
+14 The 1 GHz grade
+==================
+
+14.1 Scope
+----------
+
+The 1 GHz grade (sign-off level ``downham_nfc_1ghz``) has the function of
+release 1.1 and runs the core clock at 1.000 ns with 30 ps of setup
+uncertainty. The PHY, register and scan clocks, the port budgets and every
+other target are those of release 1.0. The grade takes the place of release
+1.0 on the chip, so its outline, ports, pin shapes and pin order are the
+released ones, and only its Liberty views and core clock differ for the chip.
+The ``ID`` version stays 02h.
+
+The grade's sources are the release 1.1 sources with a patch of their own,
+``grade_1ghz/rtl.patch``, and its constraint and flow files in
+``grade_1ghz/``. ``make grade-sources`` lays them out in ``build/1ghz/src``,
+where the released flow scripts run unchanged.
+
+14.2 Budgets
+------------
+
+The budgets below follow from the core period. The core-stream budget is
+counted from the mean clock arrival at the port registers, as in section 6.1.
+
+=====================================  ==========  ==========  ========================================
+Path                                   850 MHz     1 GHz       Note
+=====================================  ==========  ==========  ========================================
+Core period less setup uncertainty     1,141 ps    970 ps
+Core stream inside the block           551 ps      380 ps      after the 590 ps budget
+SRAM read to its output register       911 ps      730 ps      after 240 ps derated access
+SRAM address and data to the macro     1,086 ps    915 ps      after 55 ps derated setup
+Crossing bound (``set_max_delay``)     1,176 ps    1,000 ps    the shorter period of the two clocks
+Ready/busy and reset input bound       1,176 ps    1,000 ps    one core period
+=====================================  ==========  ==========  ========================================
+
+The 1.1 block was timed against the grade's constraints on its routed
+database (run r08). Core-stream ports failed by up to 144 ps, and nothing
+inside the block failed by more than 25 ps. The table lists the failing
+classes at SS.
+
+=====================================  =========  ============  =======================================
+Class                                  Endpoints  Worst (ps)    Cause
+=====================================  =========  ============  =======================================
+Reset synchronizer to port outputs     5          -144.3        the port gates take the reset from
+                                                                the synchronizer across the block
+``cpl_ready`` to the completion        199        -112.1        the ready loads 96 register enables
+register
+``cmd_valid`` to intake                85         -101.2        the intake registers sit away from the
+                                                                north edge
+Read data registers to ``ldpc_rd_``    63         -88.7         the read data register sits beside the
+                                                                FIFO column
+``ldpc_rd_ready`` to the codec port    48         -62.8         five gate levels on the drain select
+Settings flag to ``cmd_ready``         1          -41.9         a combinational ready
+Result tag check                       7          -24.1         nine gate levels from the result index
+``cpl_data`` register to the port      1          -2.5          register away from the north edge
+=====================================  =========  ============  =======================================
+
+14.3 Plan
+---------
+
+The grade makes these RTL changes, each at the cause of a failing class.
+
+1. Every core stream on the north edge passes a registered two-entry slice
+   (``nfc_stream_slice``) between its pins and its unit. The slice's valid,
+   ready and data outputs come straight from flops, and a port input reaches
+   only the slice's registers, through at most two gate levels. The second
+   entry keeps one transfer per cycle, so a slice adds one cycle of latency
+   and no bubble. The command, program data and decode result streams enter
+   through slices, and the completion, read data and program request streams
+   leave through them. The flush request comes from a flop.
+2. The core reset has two levels. The synchronizer output is the port
+   reset, and it drives only the flop of each slice that faces the port. The
+   logic reset follows it by one edge, from one registered copy for each unit
+   that synthesis keeps apart. A port therefore closes one edge before its
+   logic clears, and a transfer made at that edge is taken by logic that is
+   still running. On release the port opens one edge before the logic leaves
+   reset, and the slice is empty then, so its first transfer meets running
+   logic.
+3. The result tag check compares against a registered copy of the waiting
+   sector's slot and page.
+4. The completion latency becomes 4 cycles from the record input to
+   ``cpl_valid`` (limit 5), and the completion slice keeps one completion per
+   cycle to one vector.
+
+The flow keeps the released floorplan, pin and grid scripts, so that the
+frozen ports, pins and outline follow. Synthesis targets the 1.000 ns period.
+The failing classes are judged again after placement, and the grade is
+implemented in full once placed timing at SS is within about 50 ps of the
+period.

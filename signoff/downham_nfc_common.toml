@@ -1,21 +1,6 @@
 # ============================================================================
-# downham_nfc_common.toml : sign-off settings shared by releases 1.0 and 1.1
+# downham_nfc_common.toml : sign-off settings shared by every release
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "full_rate"
-sdc  = ["constraints/full_rate.sdc"]
-
-[[mode]]
-name = "compat_rate"
-sdc  = ["constraints/compat_rate.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/scan_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -1,0 +1,53 @@
+# ============================================================================
+# downham_nfc_1ghz.toml : sign-off configuration of the 1 GHz grade
+# ============================================================================
+
+include = ["signoff/downham_nfc_1ghz.limits.toml", "signoff/downham_nfc_common.toml"]
+design  = "$design"
+
+# The staged sources of the grade and its own build. Another build or design
+# file can be judged with -D flow=FOLDER or -D design=FILE.
+[vars]
+design = "build/1ghz/design.json"
+source = "build/1ghz/src"
+flow   = "build/1ghz/flow"
+
+[files]
+synth = "$flow/1_synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The grade's constraints, staged beside the released files they source
+[[mode]]
+name = "full_rate"
+sdc  = ["$source/constraints/full_rate.sdc"]
+
+[[mode]]
+name = "compat_rate"
+sdc  = ["$source/constraints/compat_rate.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["$source/constraints/scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Frozen outline and pins
+# ----------------------------------------------------------------------------
+# The grade takes the place of release 1.0 on the chip, so its ports, pin
+# shapes, pin order and outline are those of the release 1.0 floorplan as
+# make rebuilds it from the released sources.
+[frozen]
+start  = "build/flow/2_floorplan.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1 GHz grade drops into the place of release 1.0"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ldpc_res_tag[0]", "ldpc_res_tag[1]", "ldpc_res_tag[2]", "ldpc_res_tag[3]"]
+reason = "tag bits 3:0 name the sector within its page, which the decode result check leaves out"
