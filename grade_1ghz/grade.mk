@@ -20,10 +20,10 @@ GRADE_OWN      = $(wildcard grade_1ghz/constraints/* grade_1ghz/flow/*)
 # run unchanged in that tree. Sign-off and the own checks run from the
 # project root and read the staged files through build/1ghz/design.json.
 $(GRADE_BUILD)/sources.done: $(GRADE_PATCHES) $(GRADE_OWN) design.json \
-                             $(wildcard rtl/*.v tb/*.sv tb/*.v tb/models/*.v constraints/* flow/*)
+                             $(wildcard rtl/*.v tb/*.sv tb/*.v tb/models/*.v constraints/* flow/* tests/*/*)
 	rm -rf $(GRADE_ROOT)
 	mkdir -p $(GRADE_ROOT)
-	cp -r rtl tb constraints flow $(GRADE_ROOT)/
+	cp -r rtl tb constraints flow tests $(GRADE_ROOT)/
 	patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < eco/rtl.patch
 	patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < eco/tb.patch
 	if [ -s grade_1ghz/rtl.patch ]; then patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < grade_1ghz/rtl.patch; fi
@@ -50,3 +50,39 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_BUILD)/sources.done
 
 grade-flow-ci: $(GRADE_BUILD)/sources.done
 	$(GRADE_MAKE) flow-ci
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Function checks that need only the sources
+.PHONY: grade-signoff-ci grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
+grade-signoff-ci: $(GRADE_BUILD)/sources.done
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/grade-ci
+
+# Constraints and taps on the grade's placed database
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --early $(GRADE_FLOW)/3_place.odb
+
+# The clock tree check reads the constraints of the folder it runs in, so it
+# runs in the staged tree, which holds a copy of tests/.
+grade-clock-tree: $(GRADE_BUILD)/sources.done
+	$(MAKE) --no-print-directory -C $(GRADE_ROOT) -f tests/tests.mk clock-tree \
+	    CLOCK_DB=../flow/final.odb TESTS_DIR=../tests THREADS=$(THREADS)
+
+# The project's checks on the grade's final netlist and database, and the
+# completion unit checks on its RTL
+GRADE_CHECKS = DESIGN_JSON=$(GRADE_DESIGN) TESTS_DIR=$(GRADE_BUILD)/tests FINAL_DB=$(GRADE_FLOW)/final.odb \
+               NETLIST=$(GRADE_FLOW)/views/downham_nfc.v SYNTH_NETLIST=$(GRADE_FLOW)/1_synth.v \
+               XPROP_NETLIST=$(GRADE_FLOW)/views/downham_nfc.v SDC_DIR=$(GRADE_ROOT)/constraints
+
+grade-own-checks: $(GRADE_BUILD)/sources.done
+	$(MAKE) --no-print-directory -k switch-sim xprop-sim scan-sim slvt-share ready-busy $(GRADE_CHECKS)
+	$(MAKE) --no-print-directory grade-clock-tree
+	$(MAKE) --no-print-directory cpl-run CPL_DESIGN_JSON=$(GRADE_DESIGN) CPL_WORK=$(GRADE_BUILD)/tests/cpl
+
+# The grade from the sources: the release 1.0 floorplan that holds the
+# frozen pins, the grade's flow to GDS and views, the whole sign-off run,
+# then the project's checks
+grade-signoff: $(FLOW_DIR)/2_floorplan.odb grade-views
+	signoff run $(GRADE_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory -k grade-own-checks
