@@ -15,6 +15,7 @@ STDCELL_MODELS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7s
 help:
 	@echo "targets: lint bench model ci signoff-ci early synth floorplan place repair dplace cts route finish eco views signoff own-checks"
 	@echo "release 1.1: eco-sources eco-synth eco-patch eco-apply eco-repair eco-finish eco-views eco-ci eco-signoff"
+	@echo "1 GHz grade: grade-sources grade-synth ... grade-finish grade-views grade-signoff-ci grade-early grade-own-checks grade-signoff"
 
 # ----------------------------------------------------------------------------
 # RTL lint
@@ -35,6 +36,7 @@ lint:
 # ----------------------------------------------------------------------------
 include flow/flow.mk
 include tests/tests.mk
+include tests/cpl/cpl.mk
 include eco/eco.mk
 include grade_1ghz/grade.mk
 
@@ -76,5 +78,14 @@ eco-signoff: eco-views
 	signoff run $(ECO_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory -k switch-sim xprop-sim scan-sim clock-tree slvt-share ready-busy $(ECO_CHECKS)
 
+# The released configurations' design and bench checks, and the completion
+# unit checks of both releases
+.PHONY: release-ci
+release-ci: eco-sources
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/release-ci
+	$(MAKE) --no-print-directory eco-ci cpl-checks
+	$(MAKE) --no-print-directory cpl-run CPL_DESIGN_JSON=$(ECO_DESIGN) CPL_WORK=build/tests/cpl_eco
+
+# Continuous integration works on the 1 GHz grade, the design under work
 .PHONY: ci
-ci: signoff-ci cpl-checks flow-ci early eco-ci
+ci: grade-signoff-ci grade-cpl grade-flow-ci grade-early release-ci

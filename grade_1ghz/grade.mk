@@ -55,9 +55,13 @@ grade-flow-ci: $(GRADE_BUILD)/sources.done
 # Sign-off
 # ----------------------------------------------------------------------------
 # Function checks that need only the sources
-.PHONY: grade-signoff-ci grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
+.PHONY: grade-signoff-ci grade-cpl grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
 grade-signoff-ci: $(GRADE_BUILD)/sources.done
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/grade-ci
+
+grade-cpl: $(GRADE_BUILD)/sources.done
+	$(MAKE) --no-print-directory cpl-run CPL_DESIGN_JSON=$(GRADE_DESIGN) CPL_TOP_FILE=$(GRADE_ROOT)/tb/nfc_cpl_tb.sv \
+	    CPL_WORK=$(GRADE_BUILD)/tests/cpl
 
 # Constraints and taps on the grade's placed database
 grade-early: grade-place
@@ -78,7 +82,7 @@ GRADE_CHECKS = DESIGN_JSON=$(GRADE_DESIGN) TESTS_DIR=$(GRADE_BUILD)/tests FINAL_
 grade-own-checks: $(GRADE_BUILD)/sources.done
 	$(MAKE) --no-print-directory -k switch-sim xprop-sim scan-sim slvt-share ready-busy $(GRADE_CHECKS)
 	$(MAKE) --no-print-directory grade-clock-tree
-	$(MAKE) --no-print-directory cpl-run CPL_DESIGN_JSON=$(GRADE_DESIGN) CPL_WORK=$(GRADE_BUILD)/tests/cpl
+	$(MAKE) --no-print-directory grade-cpl
 
 # The grade from the sources: the release 1.0 floorplan that holds the
 # frozen pins, the grade's flow to GDS and views, the whole sign-off run,

@@ -1,0 +1,141 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_cpl.sh : completion unit checks for a given design file
+# ============================================================================
+set -euo pipefail
+
+fail() {
+    echo "CPL FAIL: $*" >&2
+    exit 1
+}
+
+cd "$(dirname "$0")/../.."
+
+design_json=${CPL_DESIGN_JSON:-design.json}
+top_file=${CPL_TOP_FILE:-tb/nfc_cpl_tb.sv}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+cell_models=$flow_home/platforms/asap7/verilog/stdcell
+
+command -v verilator > /dev/null || fail "verilator not found"
+command -v python3 > /dev/null || fail "python3 not found"
+command -v timeout > /dev/null || fail "timeout not found"
+[[ -d $cell_models ]] || fail "no cell models in $cell_models"
+[[ -f $design_json ]] || fail "design file $design_json not found"
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+design_field() {
+    python3 -c "import json, sys; design = json.load(open(sys.argv[1])); $1" "$design_json"
+}
+
+mapfile -t bench_files < <(design_field 'print("\n".join(design["bench"]["files"]))')
+mapfile -t rtl_files < <(design_field 'print("\n".join(design["files"]))')
+[[ ${#bench_files[@]} -gt 0 && ${#rtl_files[@]} -gt 0 ]] || fail "$design_json lists no bench or RTL files"
+
+period=$(design_field 'print(*[clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_core"])') ||
+    fail "no clock list in $design_json"
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no single clk_core period in $design_json ('$period')"
+
+library=()
+for group in AO INVBUF OA SIMPLE; do
+    model=$(ls "$cell_models"/asap7sc7p5t_${group}_RVT_TT_*.v 2> /dev/null | head -1)
+    [[ -n $model ]] || fail "no $group cell model in $cell_models"
+    library+=(-v "$model")
+done
+library+=(-v "$cell_models/empty.v" -v tests/models/asap7_sequential.v)
+
+for file in "${rtl_files[@]}" "${bench_files[@]}" "$top_file" tb/models/*.v \
+        "$cell_models/empty.v" tests/models/asap7_sequential.v; do
+    [[ -f $file ]] || fail "missing source $file"
+done
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+work=${CPL_WORK:-build/tests/cpl_run}
+threads=${THREADS:-8}
+mkdir -p "$work"
+rm -rf "$work/obj" "$work"/run.*
+echo "cpl: building $top_file on $design_json"
+if ! verilator --binary --timing -j "$threads" --Mdir "$work/obj" -o cpl_sim \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+        --top-module nfc_cpl_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+        "${rtl_files[@]}" tb/models/*.v "${bench_files[@]}" "$top_file" \
+        "${library[@]}" > "$work/build.log" 2>&1; then
+    tail -20 "$work/build.log"
+    fail "build failed, see $work/build.log"
+fi
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+tests=(order errors reset_chan reset_all)
+run_limit=${CPL_TIMEOUT:-600}
+echo "cpl: running ${tests[*]} at $period ns"
+export work run_limit period
+printf "%s\n" "${tests[@]}" | xargs -P "$threads" -I{} sh -c \
+    'timeout "$run_limit" "$work/obj/cpl_sim" +test={} +period_ns="$period" > "$work/run.{}.log" 2>&1; echo $? > "$work/run.{}.status"'
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+status=0
+measured=0
+worst_latency=-1
+worst_gap=-1
+latency_cases=0
+gap_cases=0
+declare -A figure
+for test in "${tests[@]}"; do
+    log=$work/run.$test.log
+    code=$(cat "$work/run.$test.status" 2> /dev/null || echo missing)
+    if [[ ! -f $log ]]; then
+        echo "$test: no log $log"
+        status=1
+        continue
+    fi
+    grep "^FIGURE cpl_unit_" "$log" | sed "s/^/$test: /" || true
+
+    # figures
+    figure=()
+    while read -r name value; do
+        figure[$name]=$value
+    done < <(sed -nE 's/^FIGURE cpl_unit_(latency_cycles|latency_cases|record_gap_cycles|record_gap_cases) (-?[0-9]+)$/\1 \2/p' "$log")
+    complete=0
+    if [[ ${#figure[@]} -eq 4 && $(grep -c "^FIGURE cpl_unit_" "$log") -eq 4 ]]; then
+        complete=1
+        measured=$((measured + 1))
+        latency_cases=$((latency_cases + figure[latency_cases]))
+        gap_cases=$((gap_cases + figure[record_gap_cases]))
+        [[ ${figure[latency_cycles]} -le $worst_latency ]] || worst_latency=${figure[latency_cycles]}
+        [[ ${figure[record_gap_cycles]} -le $worst_gap ]] || worst_gap=${figure[record_gap_cycles]}
+    fi
+
+    # run verdict
+    if [[ $code == 124 ]]; then
+        echo "$test: time-out after $run_limit s, see $log"
+        status=1
+    elif [[ $code != 0 ]]; then
+        echo "$test: simulator exit $code, see $log"
+        status=1
+    elif grep -q "BENCH FAIL" "$log"; then
+        grep "BENCH FAIL" "$log" | head -10 | sed "s/^/$test: /"
+        status=1
+    elif [[ $(grep "^BENCH" "$log" | tail -1) != "BENCH PASS" ]]; then
+        echo "$test: no BENCH PASS, see $log"
+        status=1
+    elif [[ $complete -eq 0 ]]; then
+        echo "$test: completion unit figures missing or unparsed, see $log"
+        status=1
+    fi
+done
+
+if [[ $measured -gt 0 ]]; then
+    echo "cpl: worst latency $worst_latency cycles over $latency_cases cases, worst record gap $worst_gap cycles over $gap_cases cases ($measured of ${#tests[@]} runs measured)"
+else
+    echo "cpl: no run gave its completion unit figures"
+fi
+[[ $status -eq 0 ]] || fail "completion unit checks failed on $design_json, see $work"
+echo "CPL PASS"
