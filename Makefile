@@ -88,4 +88,4 @@ release-ci: eco-sources
 
 # Continuous integration works on the 1 GHz grade, the design under work
 .PHONY: ci
-ci: grade-signoff-ci grade-cpl grade-flow-ci grade-early release-ci
+ci: grade-signoff-ci grade-slice grade-cpl grade-flow-ci grade-early release-ci

@@ -36,6 +36,19 @@ leaf, and the scan-shift repair covers those links (10 hold buffers in r07).
 Each new flop hangs on the ungated leaf nearest to it, two new flops a leaf
 at most, rather than on leaves 59 to 61 alone.
 
+The review of the 1 GHz grade (specification, section 14) took the
+requirements, the grade's locked limits and its plan before the grade's patch
+was written. Each case was worked through the release 1.1 RTL with the new
+``nfc_stream_slice`` and the testbench, and each timing case through the
+routed database of release 1.1 under the grade's constraints, the database of
+run r08, at SS for setup and at FF for hold. The path figures of rows G1 to G9
+come from OpenSTA on that database, and the slice's loads from a generic
+synthesis of its RTL. Figures for paths that do not exist yet are estimates
+from those cell delays. Rows G2 to G6 and G8 change the plan, and G1, G7 and G9
+change figures of the specification and the interface specification. No row is
+covered yet, because the grade has no patch or run of its own, so "Covered by"
+names the runs that must show each fix.
+
 
 2 Findings
 ==========
@@ -647,3 +660,193 @@ or run that covers it. A bench run is named by its ``+test`` argument.
        reset.
      - Not tested, because the case breaks the codec protocol. The documents
        carry it.
+
+The findings on the 1 GHz grade are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 33 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - Section 14.2 leaves 380 ps inside the block for a core stream, counted
+       from the mean clock arrival. An input delay is launched from the
+       reference register's late arrival and the port register captures on
+       its early one, so the 5% OCV of both clock paths comes off every
+       input. In r08 the reference register is clocked at 280.3 ps, and
+       ``u_completion.cpl_data[42]``, whose own late arrival (277.4 ps) is at
+       the mean, captures at 237.3 ps. With 23.3 ps of setup an input path
+       has 314 ps. Scan shift times every input from 0 ps, and at FF the same
+       derate asks for 37 ps of path into a port register.
+       ``ldpc_wr_data[5]`` meets it with an HB4xp67 and an HB3xp67 (30.3 ps of
+       hold slack at FF), which take 187 ps at SS, and that path has 127 ps of
+       setup slack with no logic at all.
+     - The budget row gives 314 ps into an input register and 383 ps from an
+       output register, which is launched on its late arrival as the
+       reference is. A port register fed straight from its pin keeps about
+       37 ps of delay at FF for scan shift. The slices of item 1 are sized
+       against these figures (row G2), and the failing classes are judged
+       against them after placement.
+     - Grade path map after placement, sign-off slack items (setup at SS in
+       both functional modes, hold at FF in ``scan_shift``)
+   * - G2
+     - high
+     - The slice loads both of its data registers with enables built from the
+       port's valid or ready. Synthesized at 96 bits as the completion slice,
+       ``cpl_ready`` reaches 195 flops (the enables of ``out_data_q`` and
+       ``skid_data_q`` and the three control flops). That is the structure of
+       the class that the slice should remove. In r08 ``cpl_ready`` reaches
+       199 flops through two logic levels and six buffers in 426 ps, against
+       the 314 ps of row G1 (-112.1 ps). The command slice loads 259 flops
+       from ``cmd_valid`` and the read data slice 163 from ``ldpc_rd_ready``.
+       On ``ldpc_wr_`` the slice adds 159 such loads where release 1.1 has
+       one, because ``ldpc_wr_valid`` reaches only ``word_valid`` (76.0 ps of
+       slack), and ``ldpc_res_valid`` is alike (83.2 ps). Both of those
+       streams are already taken at port registers in every cycle.
+     - The slice holds two entries with a write pointer and a read pointer.
+       An entry is written only while it is free, through an enable made from
+       flops alone, and output data leave through a 2:1 choice on the read
+       pointer, kept in one copy for each group of about 12 data bits. The
+       port's valid or ready then loads only the pointers and the two valid
+       flags, and an output path is about 270 ps against 383 ps at the r08
+       cell delays. ``ldpc_wr_`` and ``ldpc_res_`` keep the port registers of
+       release 1.1 without a slice, and their ready comes straight from a
+       flop (row G4).
+     - Grade path map after placement (port classes of ``cpl_ready``,
+       ``cmd_valid``, ``ldpc_rd_ready``, ``ldpc_wr_valid`` and
+       ``ldpc_res_valid``), sign-off slack items, ``+test=backpressure`` on RTL
+       and netlist
+   * - G3
+     - high
+     - The command slice's ready follows its own two entries only. After a
+       core reset ``cmd_ready`` rises as soon as the port reset ends, while
+       intake still waits for the settings copy and the codec flush
+       (specification, section 2.9, interface specification, section 7.5),
+       and the slice takes a header and a page beat. ``+test=reset_core`` and
+       ``+test=reset_all`` fail with "cmd_ready before the codec flush
+       completed". With all 16 slots in use the slice takes the next header,
+       and ``+test=full_slots`` fails with "header taken with all 16 slots in
+       use".
+     - ``cmd_ready`` comes from the slice's flop and is set only when intake
+       could take the next beat, with the settings copy landed, the codec
+       flush done and, for a header, a free slot that no header held in the
+       slice has claimed. The slice counts the page beats of each vector from
+       its header to know the next header. A slot freed by a completion then
+       serves a header from a later edge, which the ordering table of the
+       interface specification and the bench's slot model give (row G6).
+     - ``+test=reset_core``, ``+test=reset_all``, ``+test=full_slots``,
+       ``+test=collisions``, four-state reset simulation (``cmd_ready``
+       rising after the core reset)
+   * - G4
+     - high
+     - With the port reset on one flop of each slice, every core port closes
+       one edge later than section 12.1 of the interface specification
+       states. The synchronizer output falls after the second rising edge
+       after ``rst_core_n`` falls, the slice flops clear at the third and the
+       logic at the fourth. The bench models the two synchronizer stages and
+       requires every core port closed from the falling edge after the second
+       rising edge. At that edge ``ldpc_wr_ready`` and ``ldpc_res_ready`` are
+       still high, so ``+test=reset_core``, ``+test=reset_all``,
+       ``+test=rate_switch`` and ``+test=errors`` fail at their first core
+       reset with "ldpc_wr_ready while the core is in reset". After the reset
+       the ports also open one edge later.
+     - The core reset synchronizer stands beside the north-edge slices. Its
+       output closes each core port handshake through one gate at the slice
+       and resets the logic, as in release 1.1, so the released port timing
+       stands and the two-level reset is not needed. Its input from
+       ``rst_core_n`` is bounded at 1,000 ps, and at the r08 cell delays the
+       path from the synchronizer to the farthest core port is about 330 ps
+       against 383 ps. Moving the interface and the bench by one edge
+       instead would change the reset timing that the chip sees.
+     - ``+test=reset_core``, ``+test=reset_all``, ``+test=rate_switch`` and
+       ``+test=errors`` (closed-port checks at each core reset), four-state
+       reset simulation, crossings item, grade path map (synchronizer to the
+       core ports)
+   * - G5
+     - medium
+     - Item 3 does not say which entry the copy holds. Loaded from
+       ``result_entry[result_next]`` at each edge, the copy still holds the
+       sector of a result in the cycle after that result is taken. Results
+       for one-sector pages 3 and 4 are taken at consecutive edges, and page
+       4 is compared with the slot and page of page 3, fails with A1h and sets
+       ``SLOT_HELD`` [31], as in row E2. Choosing the entry after the edge by
+       ``res_take`` puts the pointer compare, the increment and the 16:1
+       select ahead of the copy, close to the nine levels of the failing
+       class (-24.1 ps).
+     - Two copies, for the entries at ``result_next`` and at the position
+       after it, are reloaded every cycle through 16:1 selects on registered
+       pointers, and ``res_take`` only chooses between them, so one 2:1
+       choice follows the take. A copy reloaded every cycle sees an entry
+       written at sector start one cycle later, long before its result can
+       arrive.
+     - ``+test=errors`` (a wrong page inside 16 results taken back to back),
+       ``+test=order`` (results of one vector back to back, the flag read as
+       0), grade path map (``u_codec`` class)
+   * - G6
+     - medium
+     - With the completion slice between the unit and the port, the unit's
+       handshake is ``out_valid`` with the slice's ready, and the slot release
+       and the held flag follow it. All 16 slots are in use and the host
+       holds ``cpl_ready`` low. The oldest completion, without a failed page,
+       moves into the slice, its slot is freed, and a waiting header takes it
+       while the completion is still offered. That breaks the rule that a
+       slot stays in use until its completion is taken (interface
+       specification, section 4), and ``+test=full_slots`` and
+       ``+test=backpressure`` fail with "header taken with all 16 slots in
+       use". A failed vector shows in ``SLOT_HELD`` before its completion is
+       taken in the same way.
+     - The release and the held flag follow the port handshake, registered
+       in the slice together with the slot and the failed flag of the
+       completion taken, so ``cpl_ready`` loads only those few flops. The
+       slot then frees one edge later than in release 1.1. That edge, the
+       command slice's cycle and the registered ready of row G3 set when a
+       freed slot serves a header, and the ordering table of the interface
+       specification and the bench's slot model give it.
+     - ``+test=full_slots``, ``+test=backpressure`` (``cpl_ready`` stalls
+       with all slots in use), ``+test=order`` (held vector and its release)
+   * - G7
+     - low
+     - Item 4 gives 4 cycles from the record input to ``cpl_valid``, and
+       section 2.8 still allows two more cycles for a waiting register
+       release. The completion unit check reads ``u_completion.cpl_valid``,
+       ahead of a slice outside the unit, and would go on measuring 3 cycles.
+       At the port the oldest vector, whose last status is taken in cycle 0
+       while a ``SLOT_RELEASE`` reaches the unit in cycle 1, loads in cycle 3
+       and shows ``cpl_valid`` in cycle 5, at the limit. Two cycles of release
+       wait occur only behind an older completion. ``+test=order`` gave 6
+       cycles from the last decode result on release 1.1 and will give 8 with
+       the two slices, at its limit of 8. A sector also waits for its result from
+       four cycles before its first word, not three (interface
+       specification, section 7.4).
+     - The completion unit check reads ``cpl_valid`` at the port. Section 2.8
+       gives one cycle of release wait for the oldest vector, and the
+       interface specification gives the four-cycle window. The grade's run
+       record states that both latency figures sit at their limits.
+     - Completion unit check (``make cpl-run``) on the grade, ``+test=order``
+       (``FIGURE cpl_latency_cycles`` and the stray result)
+   * - G8
+     - medium
+     - At 1.000 ns tWB (100 ns) is 100 core cycles, so the reset value of
+       ``T_WB`` (96) no longer covers it as section 2.2 requires. Its guard of
+       100 to 124 cycles lasts 100 to 124 ns, and only the result crossing
+       latency is left over tWB, where 850 MHz left 17%. The reset value of
+       ``BUSY_TIMEOUT`` gives 16.8 to 17.8 ms instead of 19.7 to 21.0 ms.
+     - The reset value stays 96, because the grade's bench is the locked
+       bench of release 1.1, which reads 96 at power-up in every run. The
+       guard still ends after tWB in every case, by the result crossing
+       latency. Section 14 and the integration notes give 112 (0070h) as the
+       value to write at 1 GHz, a tick of 29 cycles and a guard of 116 to
+       144 ns, and restate the ``BUSY_TIMEOUT`` figures.
+     - Every bench run at power-up (reset values), ``+test=collisions`` and
+       ``+test=reset_core`` with the full tWB, on the grade
+   * - G9
+     - low
+     - Section 14.2 gives 911 ps for an SRAM read at 850 MHz, while
+       1,141 - 240 = 901 ps, as section 3 has.
+     - The row reads 901 ps. The 1 GHz figure (730 ps) is right.
+     - No test, as the figure belongs to the document

@@ -1457,7 +1457,7 @@ Path                                   850 MHz     1 GHz       Note
 =====================================  ==========  ==========  ========================================
 Core period less setup uncertainty     1,141 ps    970 ps
 Core stream inside the block           551 ps      380 ps      after the 590 ps budget
-SRAM read to its output register       911 ps      730 ps      after 240 ps derated access
+SRAM read to its output register       901 ps      730 ps      after 240 ps derated access
 SRAM address and data to the macro     1,086 ps    915 ps      after 55 ps derated setup
 Crossing bound (``set_max_delay``)     1,176 ps    1,000 ps    the shorter period of the two clocks
 Ready/busy and reset input bound       1,176 ps    1,000 ps    one core period

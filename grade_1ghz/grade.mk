@@ -26,7 +26,7 @@ $(GRADE_BUILD)/sources.done: $(GRADE_PATCHES) $(GRADE_OWN) design.json \
 	cp -r rtl tb constraints flow tests $(GRADE_ROOT)/
 	patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < eco/rtl.patch
 	patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < eco/tb.patch
-	if [ -s grade_1ghz/rtl.patch ]; then patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < grade_1ghz/rtl.patch; fi
+	patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < grade_1ghz/rtl.patch
 	cp grade_1ghz/constraints/* $(GRADE_ROOT)/constraints/
 	cp grade_1ghz/flow/* $(GRADE_ROOT)/flow/
 	python3 grade_1ghz/design_file.py design.json $(GRADE_ROOT) > $(GRADE_DESIGN)
@@ -55,9 +55,13 @@ grade-flow-ci: $(GRADE_BUILD)/sources.done
 # Sign-off
 # ----------------------------------------------------------------------------
 # Function checks that need only the sources
-.PHONY: grade-signoff-ci grade-cpl grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
+.PHONY: grade-signoff-ci grade-slice grade-cpl grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
 grade-signoff-ci: $(GRADE_BUILD)/sources.done
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/grade-ci
+
+# The stream slice alone, under random valid/ready traffic
+grade-slice: $(GRADE_BUILD)/sources.done
+	SLICE_WORK=$(GRADE_BUILD)/tests/slice tests/slice/run_slice.sh $(GRADE_ROOT)/rtl/nfc_stream_slice.v
 
 grade-cpl: $(GRADE_BUILD)/sources.done
 	$(MAKE) --no-print-directory cpl-run CPL_DESIGN_JSON=$(GRADE_DESIGN) CPL_TOP_FILE=$(GRADE_ROOT)/tb/nfc_cpl_tb.sv \
@@ -82,7 +86,7 @@ GRADE_CHECKS = DESIGN_JSON=$(GRADE_DESIGN) TESTS_DIR=$(GRADE_BUILD)/tests FINAL_
 grade-own-checks: $(GRADE_BUILD)/sources.done
 	$(MAKE) --no-print-directory -k switch-sim xprop-sim scan-sim slvt-share ready-busy $(GRADE_CHECKS)
 	$(MAKE) --no-print-directory grade-clock-tree
-	$(MAKE) --no-print-directory grade-cpl
+	$(MAKE) --no-print-directory grade-cpl grade-slice
 
 # The grade from the sources: the release 1.0 floorplan that holds the
 # frozen pins, the grade's flow to GDS and views, the whole sign-off run,

@@ -46,9 +46,12 @@ proc logic_levels {path_end} {
 # the path ends found below.
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+# SLACK_MAX (ps) lists the endpoints that come within that margin as well.
+set slack_max 0
+if {[info exists ::env(SLACK_MAX)]} { set slack_max $::env(SLACK_MAX) }
 set limit 20000
-set ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0]
-puts [format "%s: %d failing endpoints at SS (cap %d), worst %.1f ps, tns %.1f ps" $mode [llength $ends] $limit $worst $total]
+set ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $slack_max]
+puts [format "%s: %d endpoints under %s ps at SS (cap %d), worst %.1f ps, tns %.1f ps" $mode [llength $ends] $slack_max $limit $worst $total]
 
 set classes [dict create]
 foreach path_end $ends {
