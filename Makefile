@@ -79,13 +79,21 @@ eco-signoff: eco-views
 	$(MAKE) --no-print-directory -k switch-sim xprop-sim scan-sim clock-tree slvt-share ready-busy $(ECO_CHECKS)
 
 # The released configurations' design and bench checks, and the completion
-# unit checks of both releases
-.PHONY: release-ci
-release-ci: eco-sources
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/release-ci
+# unit checks of both releases. They are left out of CI, which would then
+# miss its 20-minute aim, and run before each release.
+.PHONY: release-checks
+release-checks: eco-sources
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/release-checks
 	$(MAKE) --no-print-directory eco-ci cpl-checks
 	$(MAKE) --no-print-directory cpl-run CPL_DESIGN_JSON=$(ECO_DESIGN) CPL_WORK=build/tests/cpl_eco
 
-# Continuous integration works on the 1 GHz grade, the design under work
-.PHONY: ci
-ci: grade-signoff-ci grade-slice grade-cpl grade-flow-ci grade-early release-ci
+# Continuous integration works on the 1 GHz grade, the design under work.
+# The function checks and the flow through global placement run side by
+# side.
+.PHONY: ci ci-flow
+ci-flow: grade-flow-ci
+	$(MAKE) --no-print-directory grade-early
+
+ci: grade-sources
+	$(MAKE) --no-print-directory -j 2 grade-signoff-ci ci-flow
+	$(MAKE) --no-print-directory grade-slice

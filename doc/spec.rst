@@ -1485,35 +1485,49 @@ Result tag check                       7          -24.1         nine gate levels
 ``cpl_data`` register to the port      1          -2.5          register away from the north edge
 =====================================  =========  ============  =======================================
 
-14.3 Plan
----------
+14.3 RTL changes
+----------------
 
-The grade makes these RTL changes, each at the cause of a failing class.
+The plan was reviewed before the patch was written (review rows G1 to G9),
+and the changes below are the plan as the review left it. Each is at the
+cause of a failing class of section 14.2.
 
-1. Every core stream on the north edge passes a registered two-entry slice
-   (``nfc_stream_slice``) between its pins and its unit. The slice's valid,
-   ready and data outputs come straight from flops, and a port input reaches
-   only the slice's registers, through at most two gate levels. The second
-   entry keeps one transfer per cycle, so a slice adds one cycle of latency
-   and no bubble. The command, program data and decode result streams enter
-   through slices, and the completion, read data and program request streams
-   leave through them. The flush request comes from a flop.
-2. The core reset has two levels. The synchronizer output is the port
-   reset, and it drives only the flop of each slice that faces the port. The
-   logic reset follows it by one edge, from one registered copy for each unit
-   that synthesis keeps apart. A port therefore closes one edge before its
-   logic clears, and a transfer made at that edge is taken by logic that is
-   still running. On release the port opens one edge before the logic leaves
-   reset, and the slice is empty then, so its first transfer meets running
-   logic.
-3. The result tag check compares against a registered copy of the waiting
-   sector's slot and page.
-4. The completion latency becomes 4 cycles from the record input to
-   ``cpl_valid`` (limit 5), and the completion slice keeps one completion per
-   cycle to one vector.
+1. Every core stream on the north edge passes ``nfc_stream_slice``, a
+   two-entry queue with registered valid and ready. An entry loads the input
+   word at every edge while it is free, so no valid or ready input reaches a
+   data enable, and the entries are used in turn. The port's valid or ready
+   input reaches only the two entry flags, the two pointers and the two
+   registered handshake flags. Output data leave through a 2:1 choice on a
+   copy of the read pointer, one copy for each 12 bits (row G2). The queue
+   keeps one transfer per cycle when both sides are ready.
+2. The command slice sits in front of the intake. Its ready also carries the
+   intake's own conditions from registers, so that a header is taken only
+   when the settings copy has landed, the codec flush is done and a slot is
+   free (row G3). Header admission, framing and slot choice happen at the
+   port edge, and the page beats behind a header pass the slice.
+3. The completion slice replaces the completion register inside the
+   completion unit, so a last page status taken in cycle 0 still gives
+   ``cpl_valid`` in cycle 3. The slot release and the held flag follow the
+   port handshake, one edge after it, and a ``SLOT_RELEASE`` write frees its
+   slot through a port of its own, so neither waits for the other (row G6).
+4. The program request and read data streams leave through slices, and the
+   program data and decode result streams enter through them. The read
+   sector counts as sent, and its buffer as free, when its last word enters
+   the read slice. ``ldpc_flush_req`` comes from a register.
+5. The result tag check compares the result tag with a registered copy of the
+   waiting sector's slot and page. The copy is loaded through a registered
+   next index, and a sector that becomes the waiting one in the cycle that it
+   starts is copied from the drain queue directly (row G5).
+6. Every handshake output of a core stream is its slice's flag gated with the
+   core reset synchronizer output alone, so the ports close at the edge that
+   section 12.1 of the interface specification gives (row G4). The
+   synchronizer drives only these gates and eight registered copies, one for
+   each core unit and crossing side, which reset the logic one edge later.
+   Synthesis keeps the copies apart. The flow places the synchronizer beside
+   the north-edge pins.
 
-The flow keeps the released floorplan, pin and grid scripts, so that the
-frozen ports, pins and outline follow. Synthesis targets the 1.000 ns period.
-The failing classes are judged again after placement, and the grade is
-implemented in full once placed timing at SS is within about 50 ps of the
-period.
+A port thus closes at the released edge, its unit clears one edge later, and
+a transfer is never taken by a unit in reset. After a core reset the ports
+open one edge later than in release 1.1, which the interface specification
+allows, because the core ports wait for the settings copy and the codec flush
+in any case.

@@ -17,13 +17,15 @@ GRADE_OWN      = $(wildcard grade_1ghz/constraints/* grade_1ghz/flow/*)
 # release 1.1 patches and the grade's RTL patch applied, and the grade's
 # constraint and flow files laid over the released ones. The released flow
 # scripts read constraints/ and flow/ from the folder they run in, so they
-# run unchanged in that tree. Sign-off and the own checks run from the
+# run unchanged in that tree, and a grade script that replaces one of them
+# finds it under flow/released/. Sign-off and the own checks run from the
 # project root and read the staged files through build/1ghz/design.json.
 $(GRADE_BUILD)/sources.done: $(GRADE_PATCHES) $(GRADE_OWN) design.json \
                              $(wildcard rtl/*.v tb/*.sv tb/*.v tb/models/*.v constraints/* flow/* tests/*/*)
 	rm -rf $(GRADE_ROOT)
 	mkdir -p $(GRADE_ROOT)
 	cp -r rtl tb constraints flow tests $(GRADE_ROOT)/
+	cp -r flow $(GRADE_ROOT)/flow/released
 	patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < eco/rtl.patch
 	patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < eco/tb.patch
 	patch --no-backup-if-mismatch -s -p1 -d $(GRADE_ROOT) < grade_1ghz/rtl.patch
@@ -32,8 +34,13 @@ $(GRADE_BUILD)/sources.done: $(GRADE_PATCHES) $(GRADE_OWN) design.json \
 	python3 grade_1ghz/design_file.py design.json $(GRADE_ROOT) > $(GRADE_DESIGN)
 	touch $@
 
-.PHONY: grade-sources
+.PHONY: grade-sources grade-pins
 grade-sources: $(GRADE_BUILD)/sources.done
+
+# The pin shapes of release 1.0, written from its floorplan into a file of the
+# grade's flow. Run again only if the released floorplan changes.
+grade-pins: $(FLOW_DIR)/2_floorplan.odb
+	FLOORPLAN=$< PIN_FILE=grade_1ghz/flow/release_pins.tcl openroad -exit -no_init -threads 1 grade_1ghz/flow/write_pins.tcl
 
 # ----------------------------------------------------------------------------
 # Flow

@@ -2,7 +2,7 @@
 # downham_nfc.toml : sign-off configuration of release 1.0
 # ============================================================================
 
-include = ["signoff/downham_nfc.limits.toml", "signoff/downham_nfc_modes.toml", "signoff/downham_nfc_common.toml"]
+include = ["signoff/downham_nfc.limits.toml", "signoff/downham_nfc_850mhz.toml", "signoff/downham_nfc_common.toml"]
 design  = "design.json"
 
 # The flow's build folder; a second build can be judged with -D flow=FOLDER

@@ -34,6 +34,23 @@ name = "scan_shift"
 sdc  = ["$source/constraints/scan_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Crossing FIFO pointers
+# ----------------------------------------------------------------------------
+# In the grade's netlist no bit of a binary pointer crosses, because its top
+# bit is no longer merged with the Gray pointer's, so only the Gray pointers
+# are listed.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_desc_fifo.write_gray_q", "u_desc_fifo.read_gray_q",
+          "u_desc_fifo.write_request_q", "u_desc_fifo.write_acknowledge_q",
+          "u_desc_fifo.read_request_q", "u_desc_fifo.read_acknowledge_q",
+          "u_result_fifo.write_gray_q", "u_result_fifo.read_gray_q",
+          "u_result_fifo.write_request_q", "u_result_fifo.write_acknowledge_q",
+          "u_result_fifo.read_request_q", "u_result_fifo.read_acknowledge_q"]
+reason = "Gray pointers and the unit reset request and acknowledge of the two crossings"
+
+
+# ----------------------------------------------------------------------------
 # Frozen outline and pins
 # ----------------------------------------------------------------------------
 # The grade takes the place of release 1.0 on the chip, so its ports, pin

@@ -56,16 +56,6 @@ reason = "scan_mode bypasses the reset synchronizers in scan shift, and the test
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_desc_fifo.write_gray_q", "u_desc_fifo.write_binary_q", "u_desc_fifo.read_gray_q",
-          "u_desc_fifo.write_request_q", "u_desc_fifo.write_acknowledge_q",
-          "u_desc_fifo.read_request_q", "u_desc_fifo.read_acknowledge_q",
-          "u_result_fifo.write_gray_q", "u_result_fifo.write_binary_q", "u_result_fifo.read_gray_q",
-          "u_result_fifo.write_request_q", "u_result_fifo.write_acknowledge_q",
-          "u_result_fifo.read_request_q", "u_result_fifo.read_acknowledge_q"]
-reason = "Gray pointers and the unit reset request and acknowledge of the two crossings; the top bit of a binary pointer is the Gray pointer's top bit, which synthesis merges"
-
-[[crossing]]
-scheme = "synchroniser"
 from   = ["u_regs.core_request", "u_bridge.core_ack", "u_bridge.settings_loaded"]
 reason = "four-phase request and acknowledge between the register and core domains, and the settings-loaded level"
 

@@ -2,7 +2,7 @@
 # downham_nfc_eco.toml : sign-off configuration of release 1.1
 # ============================================================================
 
-include = ["signoff/downham_nfc.limits.toml", "signoff/downham_nfc_modes.toml", "signoff/downham_nfc_common.toml"]
+include = ["signoff/downham_nfc.limits.toml", "signoff/downham_nfc_850mhz.toml", "signoff/downham_nfc_common.toml"]
 name    = "downham_nfc-eco"
 design  = "build/eco/design.json"
 
