@@ -91,9 +91,12 @@ GRADE_CHECKS = DESIGN_JSON=$(GRADE_DESIGN) TESTS_DIR=$(GRADE_BUILD)/tests FINAL_
                XPROP_NETLIST=$(GRADE_FLOW)/views/downham_nfc.v SDC_DIR=$(GRADE_ROOT)/constraints
 
 grade-own-checks: $(GRADE_BUILD)/sources.done
-	$(MAKE) --no-print-directory -k switch-sim xprop-sim scan-sim slvt-share ready-busy $(GRADE_CHECKS)
-	$(MAKE) --no-print-directory grade-clock-tree
-	$(MAKE) --no-print-directory grade-cpl grade-slice
+	status=0; \
+	$(MAKE) --no-print-directory -k switch-sim xprop-sim scan-sim slvt-share ready-busy $(GRADE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory grade-clock-tree || status=1; \
+	$(MAKE) --no-print-directory grade-cpl || status=1; \
+	$(MAKE) --no-print-directory grade-slice || status=1; \
+	exit $$status
 
 # The grade from the sources: the release 1.0 floorplan that holds the
 # frozen pins, the grade's flow to GDS and views, the whole sign-off run,

@@ -28,20 +28,24 @@ own-checks: switch-sim xprop-sim scan-sim cpl-checks clock-tree slvt-share ready
 # ----------------------------------------------------------------------------
 # Simulations
 # ----------------------------------------------------------------------------
-# Live rate switch on the RTL, then on NETLIST
+# Live rate switch on the RTL, then on NETLIST, each run whatever the other gives
 switch-sim:
+	status=0; \
 	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) SWITCH_WORK=$(TESTS_DIR)/switch \
-	    tests/switch/run_switch.sh rtl
+	    tests/switch/run_switch.sh rtl || status=1; \
 	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) SWITCH_WORK=$(TESTS_DIR)/switch \
-	    tests/switch/run_switch.sh netlist $(NETLIST)
+	    tests/switch/run_switch.sh netlist $(NETLIST) || status=1; \
+	exit $$status
 
 # Four-state reset on the RTL, then on XPROP_NETLIST when one is named.
 # The netlist form is left out by default. The unit reset states of the
 # crossing FIFOs have no reset and stay unknown in gate simulation, where
 # the RTL case statement resolves them.
 xprop-sim:
-	FLOW_HOME=$(FLOW_HOME) DESIGN_JSON=$(DESIGN_JSON) XPROP_WORK=$(TESTS_DIR)/xprop tests/xprop/run_xprop.sh
-	$(if $(XPROP_NETLIST),FLOW_HOME=$(FLOW_HOME) XPROP_WORK=$(TESTS_DIR)/xprop tests/xprop/run_xprop.sh $(XPROP_NETLIST))
+	status=0; \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_JSON=$(DESIGN_JSON) XPROP_WORK=$(TESTS_DIR)/xprop tests/xprop/run_xprop.sh || status=1; \
+	$(if $(XPROP_NETLIST),FLOW_HOME=$(FLOW_HOME) XPROP_WORK=$(TESTS_DIR)/xprop tests/xprop/run_xprop.sh $(XPROP_NETLIST) || status=1;) \
+	exit $$status
 
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) SCAN_WORK=$(TESTS_DIR)/scan tests/scan/run_scan.sh $(FINAL_DB)
