@@ -46,8 +46,11 @@ grade-pins: $(FLOW_DIR)/2_floorplan.odb
 # Flow
 # ----------------------------------------------------------------------------
 # The released flow rules, run in the staged tree; FLOW_DIR is relative to it.
+# They take the shell settings of the top Makefile, so that a failing step
+# inside a loop stops the stage.
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_ROOT) -f flow/flow.mk \
-             FLOW_DIR=../flow FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME)
+             FLOW_DIR=../flow FLOW_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
+             SHELL=$(SHELL) .SHELLFLAGS="$(.SHELLFLAGS)"
 
 GRADE_STAGES = synth floorplan place repair dplace cts route eco finish views
 
