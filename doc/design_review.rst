@@ -45,9 +45,13 @@ run r08, at SS for setup and at FF for hold. The path figures of rows G1 to G9
 come from OpenSTA on that database, and the slice's loads from a generic
 synthesis of its RTL. Figures for paths that do not exist yet are estimates
 from those cell delays. Rows G2 to G6 and G8 change the plan, and G1, G7 and G9
-change figures of the specification and the interface specification. No row is
-covered yet, because the grade has no patch or run of its own, so "Covered by"
-names the runs that must show each fix.
+change figures of the specification and the interface specification. The fixes were
+made as written, except G2 (``ldpc_wr_`` and ``ldpc_res_`` keep slices whose
+output side is always ready), G7 (the completion slice replaces the
+completion register, so the latency stays 3 cycles) and G8 (the reset value
+stays 96). The bench runs, sign-off items and path maps named under "Covered
+by" passed on the grade in run r10, except the completion unit check's
+reset_chan run, which fails as its record states.
 
 
 2 Findings

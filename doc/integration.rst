@@ -613,7 +613,22 @@ the two releases apart by the ``ID`` version before it reads ``SLOT_HELD``
 bit 31.
 
 
-12 Known limitations
+12 The 1 GHz grade
+==================
+
+Release 2.0, the 1 GHz grade, takes the place of release 1.0 with the same
+LEF outline, pins and pin order and the function of release 1.1. What
+changes for the chip is the core clock (1.000 ns, 30 ps setup uncertainty)
+and the Liberty views, written from the grade's layout at SS and FF in both
+functional modes (``make grade-views``, ``build/1ghz/flow/views/``). The
+core insertion is 301.5 ps at SS and the core skew 42.6 ps (run r10). The
+crossing bounds are 1,000 ps. Software should write ``T_WB`` = 0070h at
+1 GHz (specification, section 14.4). The block's workload power is 87.0 mW
+at TT (estimate). The grade is not signed off: run r10 ended SIGNOFF OPEN on
+the ready/busy item alone, and three own checks fail as listed in its record.
+
+
+13 Known limitations
 ====================
 
 The limitations known at this revision are these.

@@ -1531,3 +1531,33 @@ a transfer is never taken by a unit in reset. After a core reset the ports
 open one edge later than in release 1.1, which the interface specification
 allows, because the core ports wait for the settings copy and the codec flush
 in any case.
+
+14.4 Implementation and results
+-------------------------------
+
+The grade runs the released flow stages in its staged tree with three
+scripts of its own. The floorplan sets every signal pin to its release 1.0
+shape, because the pin placer orders pins by the netlist. The floorplan
+check holds the grade's 56.4% starting utilization in the release 1.0
+outline. The ECO stage repeats detailed routing when a hold buffer takes a
+pin's access point (DRT-1231). Moving the core reset synchronizer beside the
+north-edge pins was tried and dropped, because its output then drives the
+unit copies across the block (-10.6 ps against -1.2 ps at placement).
+
+The release run r10 gave these figures.
+
+=====================================  ==========================
+Figure                                 Run r10
+=====================================  ==========================
+Setup at SS, functional / scan shift   +12.2 / +467.1 ps
+Hold at FF, functional / scan shift    +5.1 / +4.8 ps
+Core skew and insertion, SS            42.6 ps, 301.5 ps
+Placed cells, SLVT share               47,781, 11.94%
+Static IR drop, VDD                    1.21%
+Workload power, TT                     87.0 mW (estimate)
+=====================================  ==========================
+
+At 1 GHz the reset value of ``T_WB`` (96) gives a guard of 100 to 124 ns,
+which ends after tWB only by the result crossing latency. Software should
+write 112 (0070h), which gives 116 to 144 ns. The reset value stays 96,
+because the bench of release 1.1 reads it (review row G8).

@@ -2,8 +2,8 @@
 Run table
 =============
 
-Every flow run that decided something is listed below, newest last. Slack is
-the worst of the two functional modes at SS unless the record says otherwise.
+Every flow run that decided something is listed below, newest last. Runs r08 to r10 are of the 1 GHz grade. Slack
+is the worst of the two functional modes at SS unless the record says otherwise.
 Hold is at the corner named. A dash marks a figure that the stage reached does
 not give.
 
@@ -17,4 +17,7 @@ r04    62d1d09  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0  
 r05    308e832  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0      17,657 (62.3%)  r05_clean_checkout.rst
 r06    bb36d68  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0      17,657 (62.3%)  r06_new_host.rst
 r07    fefb9f8  ECO sign-off      +26.4     0          +6.8 (FF)   0         0      17,657 (62.5%)  r07_eco_release_1_1.rst
+r08    660b144  place (map)       -24.9     -88.6      +25.2 (SS)  \-        \-     17,657 (54.1%)  r08_map_1ghz.rst
+r09    b93a1a9  sign-off (FAIL)   +4.6      0          +5.5 (FF)   0         0      17,657 (65.3%)  r09_first_grade_layout.rst
+r10    4c27edf  sign-off (OPEN)   +12.2     0          +4.8 (FF)   0         0      17,657 (65.9%)  r10_grade_release.rst
 =====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================

@@ -7,33 +7,96 @@ them in a four-bank scatter list, queues one operation per page on each of 16
 dies, runs reads, programs and erases on a 16-bit NAND channel at 800 MHz or
 333 MHz with scrambling and CRC-32 per sector, moves sector data to and from
 the LDPC codec through four two-clock sector buffers, and returns one 96-bit
-completion per vector in submission order. The core clock is 850 MHz. The
-block holds 13 SRAM macros and about 44,000 placed cells. Release 1.1 also
-checks the tag of every decode result against the sector it is matched to,
-as an ECO on the routed block of release 1.0.
+completion per vector in submission order. The block holds 13 SRAM macros.
+Releases 1.0 and 1.1 run the core clock at 850 MHz, and release 1.1 also
+checks the tag of every decode result, as an ECO on the routed block of
+release 1.0. Release 2.0 is the 1 GHz core grade: the function of release
+1.1 in the same outline and pins, about 47,000 placed cells, closed at a
+1.000 ns core period.
 
-![Routed block of release 1.1, ECO cells in red, run r07](runs/layout_eco.png)
+![Routed block of the 1 GHz grade, run r10](runs/layout_1ghz.png)
 
-The design is specified in [doc/spec.rst](doc/spec.rst), its ports and
-registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
-[doc/design_review.rst](doc/design_review.rst) and the notes for chip
-integration in [doc/integration.rst](doc/integration.rst). Run records are in
-[runs/](runs/runs.rst).
+The design is specified in [doc/spec.rst](doc/spec.rst) (section 14 for the
+grade), its ports and registers in [doc/interface.rst](doc/interface.rst),
+the review of the plan in [doc/design_review.rst](doc/design_review.rst) and
+the notes for chip integration in [doc/integration.rst](doc/integration.rst).
+Run records are in [runs/](runs/runs.rst).
 
 ## Releases
 
-Two releases stand side by side. Release 1.0 is built by the locked sources
-alone, and release 1.1 is an ECO on its routed database, with the RTL and
-bench changes as patches in `eco/` that make applies to copies in `build/`.
+Three releases stand side by side. Release 1.0 is built by the locked sources
+alone, release 1.1 is an ECO on its routed database, with the RTL and bench
+changes as patches in `eco/` that make applies to copies in `build/`, and
+release 2.0 is the 1 GHz grade, built from synthesis to GDS on the 1.1
+sources with a patch of its own (`grade_1ghz/`).
 
 | Release | Commit | Built by | Release run | Verdict |
 |---|---|---|---|---|
+| 2.0 (1 GHz grade) | `4c27edf`, ECO stage and record from `2fa89a2` and `4c27edf` | `make grade-signoff` | r10 | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
 | 1.1 | `1d5385e` (r07 ran on `fefb9f8`) | `make eco-signoff` | r07 | `SIGNOFF OPEN downham_nfc-eco (not signed off): 29 passed; open: sdc` |
 | 1.0 | `308e832` | `make signoff` | r05 (r06 repeated it) | `SIGNOFF OPEN downham_nfc (not signed off): 28 passed; open: sdc` |
 
-Neither release is signed off. The one open item of both is the ready/busy
-driving cell of the `sdc` check, a fault of the command described under
-release 1.0 below.
+No release is signed off. The one open sign-off item of all three is the
+ready/busy driving cell of the `sdc` check, a fault of the command described
+under release 1.0 below.
+
+## Release 2.0: the 1 GHz grade
+
+The grade has the function of release 1.1 (`ID` version 02h) and closes at a
+1.000 ns core period with 30 ps of setup uncertainty in every mode at SS and
+FF. Its outline, ports, pin shapes and pin order are those of release 1.0, so
+it takes the same place on the chip, and only its Liberty views and core
+clock differ. Every north-edge stream passes a registered two-entry slice,
+the core reset synchronizer closes the ports through one gate and resets each
+unit through a registered copy of its own, and the result tag check compares
+with a registered copy of the waiting sector (specification, section 14).
+Its release run is r10 ([runs/r10_grade_release.rst](runs/r10_grade_release.rst)),
+`make grade-signoff` in a clean clone of `3bfb259` with an empty `build/`,
+into which the ECO stage fix (`2fa89a2`) and the grade's recorded figures
+(`4c27edf`) were pulled before those stages ran. The whole run ended
+`SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc`, with
+`frozen`, `equiv`, `rtl` and `slack` passing. The release bars were not run.
+Every figure below comes from r10.
+
+| Target | Limit | Grade (r10) | Release 1.1 (r07) | State |
+|---|---|---|---|---|
+| Setup at SS, functional / scan shift | 0 ps at 1.000 ns core | +12.2 / +467.1 ps | +26.4 / +454.9 ps at 1.176 ns | met |
+| Hold at FF, functional / scan shift | 0 ps | +5.1 / +4.8 ps | +7.3 / +6.8 ps | met |
+| Skew, core / channel / register (SS) | 80 ps | 42.6 / 18.1 / 14.9 ps | 29.0 / 23.9 / 18.8 ps | met |
+| Skew of `clk_scan` in scan shift, SS / FF | 80 ps | 42.6 / 48.1 ps | 29.0 / 35.4 ps | met |
+| Core insertion (SS) | 350 ps | 301.5 ps | 293.1 ps | met |
+| Channel insertion (SS), both rates | 380 ps | 209.2 ps | 217.4 ps | met |
+| Port budgets | 590 ps core streams, 440 ps / 1.05 ns PHY, 4.5 ns register | in every SDC, timed in the slack items | same | met |
+| SLVT share | 25% | 11.94% | 13.98% | met |
+| Static IR drop, VDD | 2% | 1.21% | 1.46% | met |
+| Power, workload at TT | none | 87.0 mW (estimate) | 78.6 mW | |
+| Ports, pins, pin order, outline | those of release 1.0 | unchanged (`frozen`) | unchanged | met |
+| Layout against the grade's synthesis and RTL | proved equal | `equiv` and `rtl` pass | | met |
+| Bench on RTL and netlists, coverage, mutants | every run; 90%; 85% and 70% | pass; 97.5% and 95.6%; 93.3% and 85% | pass | met |
+| Bus fill in data phases | 100% | 100% (`+test=workload`) | 100% | met |
+| Completion latency, record gap | 5 cycles, 1 cycle | 3 cycles, 1 cycle (three runs); the reset_chan run fails | 3, 1 | open (test) |
+| Rate switch, RTL and netlist | no phase under 625 ps, no lost sector | 625 ps over 102,201 phases and 29 switches on RTL and netlist, none lost; the core-reset run fails (second reset never asserted) | 625 ps, none lost | open (test) |
+| Scan shift through every chain | every chain shifts | 8 chains (1,280 x 5, 1,279, 569, 193), pass | 8 chains | met |
+| Reset, four-state | no control output unknown | RTL passes; final netlist fails | RTL only | open |
+| Size | about 50,000 placed cells, 13 macros | 47,344 placed cells, 13 macros | 44,177 | as built |
+| Die area | at most 18,600 um2 | 18,581 um2 | 18,581 um2 | met |
+
+Still open in the grade besides the `sdc` item, each listed in
+`signoff/pending`:
+
+* The four-state reset check fails on the final netlist, because the unit
+  reset handshakes of the two crossings still have no reset, as in releases
+  1.0 and 1.1.
+* The rate switch simulation's core-reset run plans its second reset in
+  switch 30, and the grade's run shows 29 switches, so that reset is never
+  asserted and the run fails. The first reset is accounted for.
+* The completion unit check's reset_chan run offers no two records of one
+  vector back to back on the grade and fails. The other three runs measure
+  3 cycles of latency and a record gap of 1 cycle.
+* Mutant 22 of the grade's draw, `scan_mode` inverted in a registered core
+  reset copy, survives, and the bench test that would catch it was not
+  written.
+* Setup closes by 12.2 ps at SS. The worst paths are listed in the r10 record.
 
 ## Release 1.1
 
@@ -149,9 +212,10 @@ Still open besides the `sdc` item:
   (`tb/nfc_cpl_tb.sv`, four tests), because the sign-off bench may not reach
   inside the block. The sign-off bench measures 6 cycles at the ports.
 
-Continuous integration (`.ci/run`), which now also runs the design and
-bench checks of release 1.1, passed on a clean clone of commit `1d5385e`
-with an empty `HOME` in 19 minutes, against the 20-minute aim.
+Continuous integration (`.ci/run`) now works on the grade and passed on a
+clean clone of commit `00a4aa3` with an empty `HOME` in 6 minutes. The
+design and bench checks of releases 1.0 and 1.1 and their completion unit
+checks moved to `make release-checks`, run before each release.
 
 ## Building
 
@@ -163,7 +227,7 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | Command | Result |
 |---|---|
 | `.ci/run` | the test command of continuous integration, which runs `make ci` |
-| `make ci` | lock, design, bench, mutants and coverage; the completion-unit checks; the flow through global placement with its checks; `signoff run --early` on the placed database; the design and bench checks of release 1.1 |
+| `make ci` | on the grade: lock, design, bench, mutants and coverage beside the flow through global placement with its floorplan and scan checks, then `signoff run --early` on the placed database and the stream slice test |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 | `make synth` ... `make finish` | one flow stage each: synth, floorplan, place, repair, dplace, cts, route, eco, finish |
@@ -176,12 +240,20 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | `make eco-views` | the hand-off views of release 1.1 in `build/eco/flow/views/` |
 | `make eco-signoff` | release 1.1 from the sources: the release 1.0 flow to its routed database, the ECO stages and views, the ECO's whole sign-off run, then the project's own checks on the ECO netlist |
 | `make eco-ci` | the design and bench checks of release 1.1 |
+| `make grade-sources` | the grade's staged tree in `build/1ghz/src`: release 1.1 sources, `grade_1ghz/rtl.patch`, the grade's constraint and flow files |
+| `make grade-synth` ... `make grade-views` | the grade's flow stages, run by the released flow rules in the staged tree |
+| `make grade-signoff` | the grade from the sources: the release 1.0 floorplan for the frozen pins, the grade's flow to GDS and views, its whole sign-off run, then `make grade-own-checks` |
+| `make grade-own-checks` | rate switch, four-state reset, scan shift, SLVT share, ready/busy, clock tree, completion unit and stream slice checks on the grade |
+| `make release-checks` | the design and bench checks of releases 1.0 and 1.1 and their completion unit checks, run before each release instead of in CI |
 
 `build/` holds every generated file and is rebuilt from the committed sources.
 
 ## Views
 
-`make views` writes the hand-off views of release 1.0 from the database of
+`make grade-views` writes the same views of the grade into
+`build/1ghz/flow/views/`, with its layout in `build/1ghz/flow/final.gds` and
+its routed database in `build/1ghz/flow/final.odb`. `make views` writes the
+hand-off views of release 1.0 from the database of
 its ECO stage, one mode and corner a session, into `build/flow/views/`, and
 `make eco-views` writes the same files of release 1.1 into
 `build/eco/flow/views/`, with its layout in `build/eco/flow/final.gds` and
@@ -208,6 +280,7 @@ its routed database in `build/eco/flow/final.odb`. None is committed.
 | `flow/` | synthesis settings and the Tcl stages of the flow |
 | `tests/` | the project's own checks beside the sign-off command |
 | `eco/` | release 1.1: RTL and bench patches and the ECO stages |
+| `grade_1ghz/` | release 2.0: RTL patch, constraints, flow overlays, pin list and make rules of the 1 GHz grade |
 | `signoff/` | sign-off configurations of both releases, locked limits and the open items |
 | `doc/` | specification, interface and review |
 | `runs/` | run table, run records and the layout pictures |
