@@ -854,3 +854,24 @@ The findings on the 1 GHz grade are listed below in the same form.
        1,141 - 240 = 901 ps, as section 3 has.
      - The row reads 901 ps. The 1 GHz figure (730 ps) is right.
      - No test, as the figure belongs to the document
+   * - G10
+     - high
+     - Found after the review, when the four-state reset check failed on the
+       grade's netlist (15,064 unknown values in run r09). The unit reset
+       state machines of the two crossings have no reset, and the channel
+       clock is stopped under the chip reset. At power-on the channel side
+       keeps the state in which it came up, and the core side can finish a
+       handshake against a request or acknowledge that was never sent. It
+       then opens with its own pointer cleared against a frozen Gray
+       pointer, and either pops a result that was never written or reports
+       room that does not exist. A bounded model of one crossing and both
+       synchronizers from any start state finds such a case for each FIFO.
+     - The chip reset restarts both sides of each crossing through the core
+       and channel reset synchronizers (specification, section 14.3, item
+       7). Each side waits in the arm state with its request, acknowledge
+       and pointer cleared until seven edges after the chip reset has
+       passed two flops, and then runs a full handshake.
+     - Bounded model of the crossings from any start state
+       (``tests/xprop/run_unit_reset.sh``, which fails with the restart held
+       off), four-state reset simulation on the grade's final netlist, every
+       bench run on RTL and netlist (power-on), crossings item

@@ -1526,8 +1526,38 @@ cause of a failing class of section 14.2.
    Synthesis keeps the copies apart. The flow places the synchronizer beside
    the north-edge pins.
 
+7. Each side of the two crossing FIFOs restarts after the chip reset (row
+   G10). The channel clock is stopped under the chip reset, so at power-on
+   the channel side keeps the state in which it came up while the core side
+   runs, and the released handshake can open the core side against those
+   frozen values. It then pops a result that was never written or reports
+   room that does not exist. The core and channel reset synchronizers
+   therefore give a restart output, set at once by the chip reset through
+   two flops with an asynchronous clear and ended seven edges after the
+   release has passed those flops. The restart holds its side in the arm
+   state with request, acknowledge and pointer cleared and the port closed,
+   and each side then runs a full unit reset handshake. ``scan_mode`` holds
+   the restart off.
+
 A port thus closes at the released edge, its unit clears one edge later, and
-a transfer is never taken by a unit in reset. After a core reset the ports
+a transfer is never taken by a unit in reset.
+
+A reset of the handshake state itself was the other way to settle the
+power-on state. It was not taken, because a domain reset alone must still
+run the handshake that clears the other side, and a plain reset of the state
+would skip it. The restart adds four flops with an asynchronous clear, two
+in each of the core and channel synchronizers, beside the select
+synchronizers of the channel mux (section 5). A bounded model of one
+crossing and both synchronizers (``tests/xprop/run_unit_reset.sh``) starts
+every register at any value, holds the channel clock under the chip reset
+and releases the resets in any order the interface allows. To a depth of 55
+clock edges it shows that an open side never sees a word that was not
+written nor room that is not free, and that both sides open within 32
+channel edges after both resets end. A cover run reaches both sides open
+with a word in the FIFO. With the restart held off, the same model finds a
+side open against the frozen channel values. The model drives the FIFO's core side from the
+synchronizer output directly, without the registered unit copy of item 6,
+which gives that side one edge more of reset. After a core reset the ports
 open one edge later than in release 1.1, which the interface specification
 allows, because the core ports wait for the settings copy and the codec flush
 in any case.

@@ -65,7 +65,7 @@ grade-flow-ci: $(GRADE_BUILD)/sources.done
 # Sign-off
 # ----------------------------------------------------------------------------
 # Function checks that need only the sources
-.PHONY: grade-signoff-ci grade-slice grade-cpl grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
+.PHONY: grade-signoff-ci grade-slice grade-cpl grade-unit-reset grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
 grade-signoff-ci: $(GRADE_BUILD)/sources.done
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/grade-ci
 
@@ -80,6 +80,11 @@ grade-cpl: $(GRADE_BUILD)/sources.done
 # Constraints and taps on the grade's placed database
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --early $(GRADE_FLOW)/3_place.odb
+
+# The crossing FIFO and reset synchronizers from any power-on state, a
+# bounded model of the grade's restart
+grade-unit-reset: $(GRADE_BUILD)/sources.done
+	DESIGN_JSON=$(GRADE_DESIGN) UNIT_RESET_WORK=$(GRADE_BUILD)/tests/unit_reset tests/xprop/run_unit_reset.sh
 
 # The clock tree check reads the constraints of the folder it runs in, so it
 # runs in the staged tree, which holds a copy of tests/.
@@ -99,6 +104,7 @@ grade-own-checks: $(GRADE_BUILD)/sources.done
 	$(MAKE) --no-print-directory grade-clock-tree || status=1; \
 	$(MAKE) --no-print-directory grade-cpl || status=1; \
 	$(MAKE) --no-print-directory grade-slice || status=1; \
+	$(MAKE) --no-print-directory grade-unit-reset || status=1; \
 	exit $$status
 
 # The grade from the sources: the release 1.0 floorplan that holds the

@@ -38,9 +38,10 @@ switch-sim:
 	exit $$status
 
 # Four-state reset on the RTL, then on XPROP_NETLIST when one is named.
-# The netlist form is left out by default. The unit reset states of the
-# crossing FIFOs have no reset and stay unknown in gate simulation, where
-# the RTL case statement resolves them.
+# Releases 1.0 and 1.1 leave the netlist form out. Their crossing FIFOs'
+# unit reset states have no reset and stay unknown in gate simulation, where
+# the RTL case statement resolves them. The 1 GHz grade restarts them after
+# the chip reset and runs both forms.
 xprop-sim:
 	status=0; \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_JSON=$(DESIGN_JSON) XPROP_WORK=$(TESTS_DIR)/xprop tests/xprop/run_xprop.sh || status=1; \

@@ -106,17 +106,24 @@ fi
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-# The plain switch and the two reset cases run side by side from one build.
+# The plain switch and the reset cases run side by side from one build.
 # The core reset falls in the clock stop of switches 1 and 30, so that the
-# vectors sent between them run after the first reset. The channel reset
-# falls in switches 1, 2 and 6, which cover both directions and a read whose
-# words return late.
+# vectors sent between them run after the first reset. A run of 1 GHz sees
+# only 29 switches, so a second core case resets in switches 1 and 15. The
+# channel reset falls in switches 1, 2 and 6, which cover both directions
+# and a read whose words return late.
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")
-cases=(plain core chan)
+cases=(plain core core_mid chan)
 declare -A case_args=(
     [plain]=""
     [core]="+reset_in_switch=core +reset_at=1,30"
+    [core_mid]="+reset_in_switch=core +reset_at=1,15"
     [chan]="+reset_in_switch=chan +reset_at=1,2,6"
+)
+declare -A case_reset=(
+    [core]=core
+    [core_mid]=core
+    [chan]=chan
 )
 declare -A pids
 for name in "${cases[@]}"; do
@@ -183,19 +190,20 @@ if common_figures plain; then
 fi
 
 # Resets inside a switch
-for name in core chan; do
+for name in core core_mid chan; do
     log=$work/$name.log
+    reset=${case_reset[$name]}
     common_figures $name || continue
-    grep "^SWITCH $name reset [0-9]" "$log" | sed "s/^SWITCH /switch $kind /" || true
+    grep "^SWITCH $reset reset [0-9]" "$log" | sed "s/^SWITCH $reset /switch $kind $name /" || true
     grep "^SWITCH error" "$log" | head -20 | sed "s/^SWITCH /switch $kind $name: /" || true
 
     injected="" window_shortest="" sectors_aborted="" errors=""
     read -r injected planned inside kept window_phases window_shortest < <(sed -nE \
-        "s/^SWITCH $name reset resets ([0-9]+) of ([0-9]+) inside ([0-9]+) rate_kept ([0-9]+) window_phases ([0-9]+) window_shortest_ps (-?[0-9]+)$/\1 \2 \3 \4 \5 \6/p" "$log")
+        "s/^SWITCH $reset reset resets ([0-9]+) of ([0-9]+) inside ([0-9]+) rate_kept ([0-9]+) window_phases ([0-9]+) window_shortest_ps (-?[0-9]+)$/\1 \2 \3 \4 \5 \6/p" "$log")
     read -r vectors pages pages_done pages_dropped pages_aborted sectors sectors_done sectors_dropped sectors_aborted < <(sed -nE \
-        "s/^SWITCH $name reset vectors ([0-9]+) pages ([0-9]+) completed ([0-9]+) dropped ([0-9]+) aborted ([0-9]+) sectors ([0-9]+) completed ([0-9]+) dropped ([0-9]+) aborted ([0-9]+)$/\1 \2 \3 \4 \5 \6 \7 \8 \9/p" "$log")
+        "s/^SWITCH $reset reset vectors ([0-9]+) pages ([0-9]+) completed ([0-9]+) dropped ([0-9]+) aborted ([0-9]+) sectors ([0-9]+) completed ([0-9]+) dropped ([0-9]+) aborted ([0-9]+)$/\1 \2 \3 \4 \5 \6 \7 \8 \9/p" "$log")
     read -r duplicated unaccounted stray errors < <(sed -nE \
-        "s/^SWITCH $name reset duplicated ([0-9]+) unaccounted ([0-9]+) stray ([0-9]+) errors ([0-9]+)$/\1 \2 \3 \4/p" "$log")
+        "s/^SWITCH $reset reset duplicated ([0-9]+) unaccounted ([0-9]+) stray ([0-9]+) errors ([0-9]+)$/\1 \2 \3 \4/p" "$log")
     done_vectors="" lost=""
     read -r done_vectors lost < <(sed -nE \
         's/.*\] ([0-9]+) vectors completed \([0-9]+ with failed pages\), ([0-9]+) lost to a core reset.*/\1 \2/p' "$log")
@@ -221,9 +229,9 @@ for name in core chan; do
     elif [[ $((pages_done + pages_dropped + pages_aborted)) -ne $pages ||
             $((sectors_done + sectors_dropped + sectors_aborted)) -ne $sectors ]]; then case_fail $name "outcomes do not add up"
     elif [[ $done_vectors -eq 0 ]]; then case_fail $name "no vector completed after the resets"
-    elif [[ $name == core && $pages_dropped -eq 0 ]]; then case_fail $name "no page in flight was dropped by a core reset"
-    elif [[ $name == core && $pages_aborted -ne 0 ]]; then case_fail $name "pages aborted by a core reset"
-    elif [[ $name == chan && ( $pages_dropped -ne 0 || $lost -ne 0 ) ]]; then case_fail $name "vectors lost to a channel reset"
+    elif [[ $reset == core && $pages_dropped -eq 0 ]]; then case_fail $name "no page in flight was dropped by a core reset"
+    elif [[ $reset == core && $pages_aborted -ne 0 ]]; then case_fail $name "pages aborted by a core reset"
+    elif [[ $reset == chan && ( $pages_dropped -ne 0 || $lost -ne 0 ) ]]; then case_fail $name "vectors lost to a channel reset"
     else echo "switch $kind $name: PASS"
     fi
 done
