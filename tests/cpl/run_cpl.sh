@@ -13,6 +13,7 @@ cd "$(dirname "$0")/../.."
 
 design_json=${CPL_DESIGN_JSON:-design.json}
 top_file=${CPL_TOP_FILE:-tb/nfc_cpl_tb.sv}
+reset_top_file=tests/cpl/nfc_cpl_reset_tb.sv
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_models=$flow_home/platforms/asap7/verilog/stdcell
 
@@ -45,7 +46,7 @@ for group in AO INVBUF OA SIMPLE; do
 done
 library+=(-v "$cell_models/empty.v" -v tests/models/asap7_sequential.v)
 
-for file in "${rtl_files[@]}" "${bench_files[@]}" "$top_file" tb/models/*.v \
+for file in "${rtl_files[@]}" "${bench_files[@]}" "$top_file" "$reset_top_file" tb/models/*.v \
         "$cell_models/empty.v" tests/models/asap7_sequential.v; do
     [[ -f $file ]] || fail "missing source $file"
 done
@@ -56,7 +57,7 @@ done
 work=${CPL_WORK:-build/tests/cpl_run}
 threads=${THREADS:-8}
 mkdir -p "$work"
-rm -rf "$work/obj" "$work"/run.*
+rm -rf "$work/obj" "$work/reset_obj" "$work"/run.*
 echo "cpl: building $top_file on $design_json"
 if ! verilator --binary --timing -j "$threads" --Mdir "$work/obj" -o cpl_sim \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
@@ -68,15 +69,34 @@ if ! verilator --binary --timing -j "$threads" --Mdir "$work/obj" -o cpl_sim \
     fail "build failed, see $work/build.log"
 fi
 
+# The channel reset run drives the completion unit alone
+echo "cpl: building $reset_top_file on $design_json"
+if ! verilator --binary --timing -j "$threads" --Mdir "$work/reset_obj" -o cpl_reset_sim \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+        --top-module nfc_cpl_reset_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+        "${rtl_files[@]}" tb/models/*.v "$reset_top_file" \
+        "${library[@]}" > "$work/reset_build.log" 2>&1; then
+    tail -20 "$work/reset_build.log"
+    fail "build failed, see $work/reset_build.log"
+fi
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-tests=(order errors reset_chan reset_all)
+bench_tests=(order errors reset_chan reset_all)
+unit_test=reset_chan_unit
+tests=("${bench_tests[@]}" "$unit_test")
 run_limit=${CPL_TIMEOUT:-600}
 echo "cpl: running ${tests[*]} at $period ns"
 export work run_limit period
-printf "%s\n" "${tests[@]}" | xargs -P "$threads" -I{} sh -c \
-    'timeout "$run_limit" "$work/obj/cpl_sim" +test={} +period_ns="$period" > "$work/run.{}.log" 2>&1; echo $? > "$work/run.{}.status"'
+{
+    for test in "${bench_tests[@]}"; do
+        echo "$work/obj/cpl_sim $test"
+    done
+    echo "$work/reset_obj/cpl_reset_sim $unit_test"
+} | xargs -P "$threads" -L 1 sh -c \
+    'timeout "$run_limit" "$0" +test="$1" +period_ns="$period" > "$work/run.$1.log" 2>&1; echo $? > "$work/run.$1.status"'
 
 # ----------------------------------------------------------------------------
 # Verdict
@@ -98,13 +118,17 @@ for test in "${tests[@]}"; do
     fi
     grep "^FIGURE cpl_unit_" "$log" | sed "s/^/$test: /" || true
 
-    # figures
+    # figures; the channel reset run also gives its cases before, during and after the reset
+    figure_count=4
+    if [[ $test == "$unit_test" ]]; then
+        figure_count=7
+    fi
     figure=()
     while read -r name value; do
         figure[$name]=$value
-    done < <(sed -nE 's/^FIGURE cpl_unit_(latency_cycles|latency_cases|record_gap_cycles|record_gap_cases) (-?[0-9]+)$/\1 \2/p' "$log")
+    done < <(sed -nE 's/^FIGURE cpl_unit_(latency_cycles|latency_cases|record_gap_cycles|record_gap_cases|record_gap_cases_before|record_gap_cases_during|record_gap_cases_after) (-?[0-9]+)$/\1 \2/p' "$log")
     complete=0
-    if [[ ${#figure[@]} -eq 4 && $(grep -c "^FIGURE cpl_unit_" "$log") -eq 4 ]]; then
+    if [[ ${#figure[@]} -eq $figure_count && $(grep -c "^FIGURE cpl_unit_" "$log") -eq $figure_count ]]; then
         complete=1
         measured=$((measured + 1))
         latency_cases=$((latency_cases + figure[latency_cases]))
