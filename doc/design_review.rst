@@ -857,7 +857,8 @@ The findings on the 1 GHz grade are listed below in the same form.
    * - G10
      - high
      - Found after the review, when the four-state reset check failed on the
-       grade's netlist (15,064 unknown values in run r09). The unit reset
+       grade's netlist (15,064 unknown values in run r09), and traced on the
+       development build of the restart to three causes. The unit reset
        state machines of the two crossings have no reset, and the channel
        clock is stopped under the chip reset. At power-on the channel side
        keeps the state in which it came up, and the core side can finish a
@@ -866,12 +867,26 @@ The findings on the 1 GHz grade are listed below in the same form.
        pointer, and either pops a result that was never written or reports
        room that does not exist. A bounded model of one crossing and both
        synchronizers from any start state finds such a case for each FIFO.
+       With that fixed, 11,237 unknown values remained. The channel
+       sequencer loads the unwritten crossing head into its descriptor
+       registers at every idle cycle, and the gate models carry those bits
+       through the recoded phase state into ``phy_ce_n``, ``phy_re``,
+       ``phy_we`` and ``phy_dq_oe`` from the first cycle after the channel
+       reset. The logic does not depend on them, as the ``rtl`` proof shows,
+       but the check cannot tell. Six of the eight ``scan_out`` ports show a
+       data register without a reset, the last flop of their chain.
      - The chip reset restarts both sides of each crossing through the core
        and channel reset synchronizers (specification, section 14.3, item
        7). Each side waits in the arm state with its request, acknowledge
        and pointer cleared until seven edges after the chip reset has
-       passed two flops, and then runs a full handshake.
+       passed two flops, and then runs a full handshake. The descriptor
+       registers load only a written head and clear at the channel reset
+       (item 8). Each ``scan_out`` port is driven through an AND with
+       ``scan_mode`` (section 14.4). Holding the forced descriptor bits at 0
+       in the development netlist's simulation left only ``scan_out``
+       unknown.
      - Bounded model of the crossings from any start state
        (``tests/xprop/run_unit_reset.sh``, which fails with the restart held
        off), four-state reset simulation on the grade's final netlist, every
-       bench run on RTL and netlist (power-on), crossings item
+       bench run on RTL and netlist (power-on), crossings item, floorplan
+       check and scan shift simulation (chains through the gate)

@@ -1538,6 +1538,13 @@ cause of a failing class of section 14.2.
    state with request, acknowledge and pointer cleared and the port closed,
    and each side then runs a full unit reset handshake. ``scan_mode`` holds
    the restart off.
+8. The descriptor registers of the channel sequencer follow the crossing
+   head only while the crossing holds a word, and they clear at the channel
+   reset (row G10). Release 1.1 loads the unwritten head at every idle
+   cycle. That is harmless in the logic, but in gate simulation the unknown
+   words pass through the recoded phase state into ``phy_ce_n``, ``phy_re``,
+   ``phy_we`` and ``phy_dq_oe``. The head in the pop cycle is still the one
+   that stays, so the phases are those of release 1.1.
 
 A port thus closes at the released edge, its unit clears one edge later, and
 a transfer is never taken by a unit in reset.
@@ -1565,9 +1572,14 @@ in any case.
 14.4 Implementation and results
 -------------------------------
 
-The grade runs the released flow stages in its staged tree with three
+The grade runs the released flow stages in its staged tree with four
 scripts of its own. The floorplan sets every signal pin to its release 1.0
-shape, because the pin placer orders pins by the netlist. The floorplan
+shape, because the pin placer orders pins by the netlist. After the
+released stitching, each ``scan_out`` port is driven by an AND with
+``scan_mode``, placed on the chain's last flop (row G10). The last flop is
+often a data register without a reset, and the port would otherwise show
+its power-on value in functional mode, where the interface gives it low.
+The floorplan and scan shift checks trace the chains through that gate. The floorplan
 check holds the grade's 56.4% starting utilization in the release 1.0
 outline. The ECO stage repeats detailed routing when a hold buffer takes a
 pin's access point (DRT-1231). Moving the core reset synchronizer beside the

@@ -86,6 +86,12 @@ proc scan_targets {net} {
                 if {[$output getNet] ne "NULL"} {
                     lappend queue [list [$output getNet] $parity $cells [expr {$latches + 1}]]
                 }
+            } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+                # The 1 GHz grade gates each scan output with scan_mode
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] $parity [expr {$cells + 1}] $latches]
+                }
             } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
                 set step [expr {[string match *INV $kind] ? 1 : 0}]
                 foreach output [$inst getITerms] {
