@@ -34,7 +34,7 @@ downham_nfc_1ghz,bench_cpl_latency_cycles,6
 downham_nfc_1ghz,cell_area_um2,6970.19
 downham_nfc_1ghz,core_area_um2,17657
 downham_nfc_1ghz,die_area_um2,18580.8
-downham_nfc_1ghz,excepted_endpoints,926
+downham_nfc_1ghz,excepted_endpoints,938
 downham_nfc_1ghz,exceptions,43
 downham_nfc_1ghz,hold_slack_ns,0.00546
 downham_nfc_1ghz,max_delays_ns,5.25
@@ -42,5 +42,5 @@ downham_nfc_1ghz,period_ns,1
 downham_nfc_1ghz,power_mw,87.0039
 downham_nfc_1ghz,setup_slack_ns,0.004647
 downham_nfc_1ghz,synth_cells,39945
-downham_nfc_1ghz,timed_endpoints,62270
+downham_nfc_1ghz,timed_endpoints,62330
 downham_nfc_1ghz,wire_length_um,281826
