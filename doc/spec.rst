@@ -1579,9 +1579,9 @@ released stitching, each ``scan_out`` port is driven by an AND with
 ``scan_mode``, placed on the chain's last flop (row G10). The last flop is
 often a data register without a reset, and the port would otherwise show
 its power-on value in functional mode, where the interface gives it low.
-The floorplan and scan shift checks trace the chains through that gate. The floorplan
-check holds the grade's 56.4% starting utilization in the release 1.0
-outline. The ECO stage repeats detailed routing when a hold buffer takes a
+The floorplan and scan shift checks trace the chains through that gate.
+The floorplan check holds the grade's 56.4% starting utilization in the
+release 1.0 outline. The ECO stage repeats detailed routing when a hold buffer takes a
 pin's access point (DRT-1231). Moving the core reset synchronizer beside the
 north-edge pins was tried and dropped, because its output then drives the
 unit copies across the block (-10.6 ps against -1.2 ps at placement).
@@ -1603,3 +1603,44 @@ At 1 GHz the reset value of ``T_WB`` (96) gives a guard of 100 to 124 ns,
 which ends after tWB only by the result crossing latency. Software should
 write 112 (0070h), which gives 116 to 144 ns. The reset value stays 96,
 because the bench of release 1.1 reads it (review row G8).
+
+14.5 Grade checks
+-----------------
+
+``make grade-own-checks`` runs the project checks of section 11.3 on the
+grade's final netlist and database, and the checks below, which the grade
+adds. The four-state check runs on the final netlist as well as the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Check
+     - Measures
+     - Limit
+   * - Stream slice (``tests/slice``), RTL
+     - Random valid and ready on both sides of ``nfc_stream_slice``
+     - Every word once and in order, one word a cycle with both sides ready
+   * - Crossing restart model (``tests/xprop/run_unit_reset.sh``)
+     - One crossing FIFO and both reset synchronizers from any start state,
+       to a depth of 55 clock edges
+     - No open side sees a word that was not written or room that is not
+       free; both sides open within 32 channel edges after both resets end
+   * - Core reset with waiting results (``tests/core_reset``), RTL
+     - 32 core resets alone, each with a phase result in the result
+       crossing, at both rates, and the traffic after them
+     - No result or descriptor from before a reset used after it, every
+       vector after the resets completed, no port check error
+   * - Rate switch, ``core_mid`` run (``tests/switch``)
+     - Core resets inside switches 1 and 15
+     - As the other rate switch runs
+   * - Completion unit, ``reset_chan_unit`` run (``tests/cpl``), RTL
+     - Records of one vector back to back before, during and after a
+       channel reset, at the unit alone
+     - 5 cycles of latency, a record gap of 1 cycle, cases in each window
+
+The core reset test counts pushes and pops inside the result and
+descriptor crossings, so it has no netlist form. The unit run of the
+completion check drives the completion unit alone, where the channel reset
+is only the pattern of records that it gives, and no channel reset passes
+through the block.

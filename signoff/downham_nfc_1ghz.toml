@@ -36,18 +36,19 @@ sdc  = ["$source/constraints/scan_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Crossing FIFO pointers
 # ----------------------------------------------------------------------------
-# In the grade's netlist no bit of a binary pointer crosses, because its top
-# bit is no longer merged with the Gray pointer's, so only the Gray pointers
-# are listed.
+# Synthesis merges the top bit of a binary pointer with the Gray pointer's
+# where both clear alike. In the grade's netlist that holds for the
+# descriptor FIFO's read pointer alone, so only that binary pointer is
+# listed beside the Gray pointers.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_desc_fifo.write_gray_q", "u_desc_fifo.read_gray_q",
+from   = ["u_desc_fifo.write_gray_q", "u_desc_fifo.read_gray_q", "u_desc_fifo.read_binary_q",
           "u_desc_fifo.write_request_q", "u_desc_fifo.write_acknowledge_q",
           "u_desc_fifo.read_request_q", "u_desc_fifo.read_acknowledge_q",
           "u_result_fifo.write_gray_q", "u_result_fifo.read_gray_q",
           "u_result_fifo.write_request_q", "u_result_fifo.write_acknowledge_q",
           "u_result_fifo.read_request_q", "u_result_fifo.read_acknowledge_q"]
-reason = "Gray pointers and the unit reset request and acknowledge of the two crossings"
+reason = "Gray pointers and the unit reset request and acknowledge of the two crossings; the top bit of the descriptor read pointer is the Gray pointer's top bit, which synthesis merges"
 
 
 # ----------------------------------------------------------------------------
