@@ -41,4 +41,7 @@ for {set index 0} {$index < 8} {incr index} {
     puts "scan output $index: gated after [$last getName]"
 }
 
+# The gates join the supply nets here, as the released placement's cells did
+global_connect
+
 write_db $flow_dir/3_place.odb
