@@ -1586,16 +1586,16 @@ pin's access point (DRT-1231). Moving the core reset synchronizer beside the
 north-edge pins was tried and dropped, because its output then drives the
 unit copies across the block (-10.6 ps against -1.2 ps at placement).
 
-The release run r10 gave these figures.
+The release run r13 gave these figures.
 
 =====================================  ==========================
-Figure                                 Run r10
+Figure                                 Run r13
 =====================================  ==========================
-Setup at SS, functional / scan shift   +12.2 / +467.1 ps
-Hold at FF, functional / scan shift    +5.1 / +4.8 ps
-Core skew and insertion, SS            42.6 ps, 301.5 ps
-Placed cells, SLVT share               47,781, 11.94%
-Static IR drop, VDD                    1.21%
+Setup at SS, functional / scan shift   +10.1 / +468.4 ps
+Hold at FF, functional / scan shift    +6.9 / +3.9 ps
+Core skew and insertion, SS            33.4 ps, 299.9 ps
+Placed cells, SLVT share               47,973, 15.60%
+Static IR drop, VDD                    1.27%
 Workload power, TT                     87.0 mW (estimate)
 =====================================  ==========================
 

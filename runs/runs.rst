@@ -2,7 +2,7 @@
 Run table
 =============
 
-Every flow run that decided something is listed below, newest last. Runs r08 to r10 are of the 1 GHz grade. Slack
+Every flow run that decided something is listed below, newest last. Runs r08 to r11 and r13 are of the 1 GHz grade, and r12 rebuilt releases 1.0 and 1.1. Slack
 is the worst of the two functional modes at SS unless the record says otherwise.
 Hold is at the corner named. A dash marks a figure that the stage reached does
 not give.
@@ -20,4 +20,7 @@ r07    fefb9f8  ECO sign-off      +26.4     0          +6.8 (FF)   0         0  
 r08    660b144  place (map)       -24.9     -88.6      +25.2 (SS)  \-        \-     17,657 (54.1%)  r08_map_1ghz.rst
 r09    b93a1a9  sign-off (FAIL)   +4.6      0          +5.5 (FF)   0         0      17,657 (65.3%)  r09_first_grade_layout.rst
 r10    4c27edf  sign-off (OPEN)   +12.2     0          +4.8 (FF)   0         0      17,657 (65.9%)  r10_grade_release.rst
+r11    7b67fdf  sign-off (FAIL)   +11.7     0          +5.1 (FF)   0         0      17,657 (65.8%)  r11_grade_restart.rst
+r12    753fb6b  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0      17,657 (62.3%)  r12_release_rebuild.rst
+r13    28fa0f6  sign-off (OPEN)   +10.1     0          +3.9 (FF)   0         0      17,657 (66.0%)  r13_grade_release.rst
 =====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================

@@ -11,10 +11,10 @@ completion per vector in submission order. The block holds 13 SRAM macros.
 Releases 1.0 and 1.1 run the core clock at 850 MHz, and release 1.1 also
 checks the tag of every decode result, as an ECO on the routed block of
 release 1.0. Release 2.0 is the 1 GHz core grade: the function of release
-1.1 in the same outline and pins, about 47,000 placed cells, closed at a
+1.1 in the same outline and pins, about 48,000 placed cells, closed at a
 1.000 ns core period.
 
-![Routed block of the 1 GHz grade, run r10](runs/layout_1ghz.png)
+![Routed block of the 1 GHz grade, run r13](runs/layout_1ghz.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst) (section 14 for the
 grade), its ports and registers in [doc/interface.rst](doc/interface.rst),
@@ -32,7 +32,7 @@ sources with a patch of its own (`grade_1ghz/`).
 
 | Release | Commit | Built by | Release run | Verdict |
 |---|---|---|---|---|
-| 2.0 (1 GHz grade) | `4c27edf`, ECO stage and record from `2fa89a2` and `4c27edf` | `make grade-signoff` | r10 | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
+| 2.0 (1 GHz grade) | `28fa0f6` (flow from `8ad637b`) | `make grade-signoff` | r13 | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
 | 1.1 | `1d5385e` (r07 ran on `fefb9f8`) | `make eco-signoff` | r07 | `SIGNOFF OPEN downham_nfc-eco (not signed off): 29 passed; open: sdc` |
 | 1.0 | `308e832` | `make signoff` | r05 (r06 repeated it) | `SIGNOFF OPEN downham_nfc (not signed off): 28 passed; open: sdc` |
 
@@ -50,53 +50,64 @@ clock differ. Every north-edge stream passes a registered two-entry slice,
 the core reset synchronizer closes the ports through one gate and resets each
 unit through a registered copy of its own, and the result tag check compares
 with a registered copy of the waiting sector (specification, section 14).
-Its release run is r10 ([runs/r10_grade_release.rst](runs/r10_grade_release.rst)),
-`make grade-signoff` in a clean clone of `3bfb259` with an empty `build/`,
-into which the ECO stage fix (`2fa89a2`) and the grade's recorded figures
-(`4c27edf`) were pulled before those stages ran. The whole run ended
+After the chip reset both sides of each crossing restart, the channel
+sequencer loads only written descriptors, and each `scan_out` port is gated
+with `scan_mode`, so that the four-state reset check passes on the final
+netlist (review row G10).
+Its release run is r13 ([runs/r13_grade_release.rst](runs/r13_grade_release.rst)),
+`make grade-signoff` in a clean clone of `8ad637b` with an empty `build/`.
+The first sign-off run failed `crossings` on one merged pointer bit, and the
+crossing entry (`28fa0f6`) was pulled in before the sign-off run and the own
+checks ran again on the same layout. The whole run ended
 `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc`, with
-`frozen`, `equiv`, `rtl` and `slack` passing. The release bars were not run.
-Every figure below comes from r10.
+`frozen`, `equiv`, `rtl`, `crossings` and `slack` passing. Releases 1.0 and
+1.1 were rebuilt from a clean clone in run r12
+([runs/r12_release_rebuild.rst](runs/r12_release_rebuild.rst)) by `make
+signoff` and `make eco-signoff`, with the figures of r05 and r07.
 
-| Target | Limit | Grade (r10) | Release 1.1 (r07) | State |
+| Target | Limit | Grade (r13) | Release 1.1 (r07) | State |
 |---|---|---|---|---|
-| Setup at SS, functional / scan shift | 0 ps at 1.000 ns core | +12.2 / +467.1 ps | +26.4 / +454.9 ps at 1.176 ns | met |
-| Hold at FF, functional / scan shift | 0 ps | +5.1 / +4.8 ps | +7.3 / +6.8 ps | met |
-| Skew, core / channel / register (SS) | 80 ps | 42.6 / 18.1 / 14.9 ps | 29.0 / 23.9 / 18.8 ps | met |
-| Skew of `clk_scan` in scan shift, SS / FF | 80 ps | 42.6 / 48.1 ps | 29.0 / 35.4 ps | met |
-| Core insertion (SS) | 350 ps | 301.5 ps | 293.1 ps | met |
-| Channel insertion (SS), both rates | 380 ps | 209.2 ps | 217.4 ps | met |
+| Setup at SS, functional / scan shift | 0 ps at 1.000 ns core | +10.1 / +468.4 ps | +26.4 / +454.9 ps at 1.176 ns | met |
+| Hold at FF, functional / scan shift | 0 ps | +6.9 / +3.9 ps | +7.3 / +6.8 ps | met |
+| Skew, core / channel / register (SS) | 80 ps | 33.4 / 29.6 / 20.8 ps | 29.0 / 23.9 / 18.8 ps | met |
+| Skew of `clk_scan` in scan shift, SS / FF | 80 ps | 43.7 / 45.1 ps | 29.0 / 35.4 ps | met |
+| Core insertion (SS) | 350 ps | 299.9 ps | 293.1 ps | met |
+| Channel insertion (SS), both rates | 380 ps | 219.6 / 219.4 ps | 217.4 ps | met |
 | Port budgets | 590 ps core streams, 440 ps / 1.05 ns PHY, 4.5 ns register | in every SDC, timed in the slack items | same | met |
-| SLVT share | 25% | 11.94% | 13.98% | met |
-| Static IR drop, VDD | 2% | 1.21% | 1.46% | met |
+| SLVT share | 25% | 15.60% | 13.98% | met |
+| Static IR drop, VDD | 2% | 1.27% | 1.46% | met |
 | Power, workload at TT | none | 87.0 mW (estimate) | 78.6 mW | |
 | Ports, pins, pin order, outline | those of release 1.0 | unchanged (`frozen`) | unchanged | met |
 | Layout against the grade's synthesis and RTL | proved equal | `equiv` and `rtl` pass | | met |
-| Bench on RTL and netlists, coverage, mutants | every run; 90%; 85% and 70% | pass; 97.5% and 95.6%; 93.3% and 85% | pass | met |
+| Bench on RTL and netlists, coverage, mutants | every run; 90%; 85% and 70% | pass; 97.9% and 96.1%; 93.3% and 85% | pass | met |
 | Bus fill in data phases | 100% | 100% (`+test=workload`) | 100% | met |
-| Completion latency, record gap | 5 cycles, 1 cycle | 3 cycles, 1 cycle (three runs); the reset_chan run fails | 3, 1 | open (test) |
-| Rate switch, RTL and netlist | no phase under 625 ps, no lost sector | 625 ps over 102,201 phases and 29 switches on RTL and netlist, none lost; the core-reset run fails (second reset never asserted) | 625 ps, none lost | open (test) |
-| Scan shift through every chain | every chain shifts | 8 chains (1,280 x 5, 1,279, 569, 193), pass | 8 chains | met |
-| Reset, four-state | no control output unknown | RTL passes; final netlist fails | RTL only | open |
-| Size | about 50,000 placed cells, 13 macros | 47,344 placed cells, 13 macros | 44,177 | as built |
+| Completion latency, record gap | 5 cycles, 1 cycle | 3 cycles, 1 cycle (four runs); the reset_chan run fails | 3, 1 | open (test) |
+| Rate switch, RTL and netlist | no phase under 625 ps, no lost sector | 625 ps over 102,201 phases and 29 switches, none lost; core_mid passes; the core run fails (second reset never asserted) | 625 ps, none lost | open (test) |
+| Scan shift through every chain | every chain shifts | 8 chains (1,281 x 5, 1,277, 572, 193), pass | 8 chains | met |
+| Reset, four-state | no control output unknown | RTL and final netlist pass | RTL only | met |
+| Size | about 50,000 placed cells, 13 macros | 47,973 placed cells, 13 macros | 44,177 | as built |
 | Die area | at most 18,600 um2 | 18,581 um2 | 18,581 um2 | met |
 
 Still open in the grade besides the `sdc` item, each listed in
 `signoff/pending`:
 
-* The four-state reset check fails on the final netlist, because the unit
-  reset handshakes of the two crossings still have no reset, as in releases
-  1.0 and 1.1.
-* The rate switch simulation's core-reset run plans its second reset in
-  switch 30, and the grade's run shows 29 switches, so that reset is never
-  asserted and the run fails. The first reset is accounted for.
-* The completion unit check's reset_chan run offers no two records of one
-  vector back to back on the grade and fails. The other three runs measure
-  3 cycles of latency and a record gap of 1 cycle.
-* Mutant 22 of the grade's draw, `scan_mode` inverted in a registered core
-  reset copy, survives, and the bench test that would catch it was not
-  written.
-* Setup closes by 12.2 ps at SS. The worst paths are listed in the r10 record.
+* The rate switch simulation's `core` run plans its second reset in switch
+  30, and the grade's run shows 29 switches, so that reset is never asserted
+  and the run fails. The `core_mid` run beside it, with resets in switches 1
+  and 15, passes.
+* The completion unit check's `reset_chan` run offers no two records of one
+  vector back to back on the grade and fails. The `reset_chan_unit` run,
+  which drives the unit alone, gives 1,073 such cases at a gap of 1 cycle.
+* The reset copy mutant (`scan_mode` inverted in a registered core reset
+  copy) survives the bench. `tests/core_reset` catches it inside the result
+  crossing, and no port check shows it.
+* The layout of r13 was built before commit `b950166`, which connects the
+  supplies of the scan output gates at placement (the clock tree stage did
+  it in r13). A build from that commit passed CI's flow through placement
+  but was not run to the end.
+* The release bars: see the r13 record.
+* Setup closes by 10.1 ps at SS. The worst paths are in
+  [runs/r13_worst_paths.txt](runs/r13_worst_paths.txt).
 
 ## Release 1.1
 
@@ -243,7 +254,9 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | `make grade-sources` | the grade's staged tree in `build/1ghz/src`: release 1.1 sources, `grade_1ghz/rtl.patch`, the grade's constraint and flow files |
 | `make grade-synth` ... `make grade-views` | the grade's flow stages, run by the released flow rules in the staged tree |
 | `make grade-signoff` | the grade from the sources: the release 1.0 floorplan for the frozen pins, the grade's flow to GDS and views, its whole sign-off run, then `make grade-own-checks` |
-| `make grade-own-checks` | rate switch, four-state reset, scan shift, SLVT share, ready/busy, clock tree, completion unit and stream slice checks on the grade |
+| `make grade-own-checks` | rate switch, four-state reset (RTL and final netlist), scan shift, SLVT share, ready/busy, clock tree, completion unit, stream slice, crossing restart model and core reset checks on the grade |
+| `make grade-unit-reset` | the bounded model of a crossing FIFO and its reset synchronizers from any start state |
+| `make grade-core-reset` | a core reset alone with phase results waiting in the result crossing, on the grade's RTL |
 | `make release-checks` | the design and bench checks of releases 1.0 and 1.1 and their completion unit checks, run before each release instead of in CI |
 
 `build/` holds every generated file and is rebuilt from the committed sources.
