@@ -223,8 +223,9 @@ Still open besides the `sdc` item:
   (`tb/nfc_cpl_tb.sv`, four tests), because the sign-off bench may not reach
   inside the block. The sign-off bench measures 6 cycles at the ports.
 
-Continuous integration (`.ci/run`) now works on the grade and passed on a
-clean clone of commit `00a4aa3` with an empty `HOME` in 6 minutes. The
+Continuous integration (`.ci/run`) works on the grade and passed on a
+clean clone of commit `b950166` with an empty `HOME` in 12 minutes, beside
+other runs on the same host. The
 design and bench checks of releases 1.0 and 1.1 and their completion unit
 checks moved to `make release-checks`, run before each release.
 
