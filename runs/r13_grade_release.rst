@@ -31,7 +31,13 @@ Verdict
    SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc; not applicable: antenna, rebuilt, levels, faults
 
 The one open item is the ready/busy driving cell, the tool row of
-``signoff/pending``. The release bars' verdict is given below.
+``signoff/pending``. The release bars (``signoff run ... --release -j 4``)
+on the same build, under which a pending item fails, ended as below.
+
+.. code-block:: text
+
+   FAIL  sdc          30 of 33 items passed, 2538 s
+   SIGNOFF FAIL downham_nfc_1ghz (not signed off): 29 passed; failed: sdc; not applicable: antenna, rebuilt, levels, faults
 
 Results
 =======

@@ -60,7 +60,8 @@ The first sign-off run failed `crossings` on one merged pointer bit, and the
 crossing entry (`28fa0f6`) was pulled in before the sign-off run and the own
 checks ran again on the same layout. The whole run ended
 `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc`, with
-`frozen`, `equiv`, `rtl`, `crossings` and `slack` passing. Releases 1.0 and
+`frozen`, `equiv`, `rtl`, `crossings` and `slack` passing, and the release
+bars ended `SIGNOFF FAIL` on the `sdc` item alone. Releases 1.0 and
 1.1 were rebuilt from a clean clone in run r12
 ([runs/r12_release_rebuild.rst](runs/r12_release_rebuild.rst)) by `make
 signoff` and `make eco-signoff`, with the figures of r05 and r07.
@@ -105,7 +106,8 @@ Still open in the grade besides the `sdc` item, each listed in
   supplies of the scan output gates at placement (the clock tree stage did
   it in r13). A build from that commit passed CI's flow through placement
   but was not run to the end.
-* The release bars: see the r13 record.
+* The release bars on the r13 build ended `SIGNOFF FAIL downham_nfc_1ghz
+  (not signed off): 29 passed; failed: sdc`, on the same ready/busy item.
 * Setup closes by 10.1 ps at SS. The worst paths are in
   [runs/r13_worst_paths.txt](runs/r13_worst_paths.txt).
 
