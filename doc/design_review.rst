@@ -50,7 +50,7 @@ made as written, except G2 (``ldpc_wr_`` and ``ldpc_res_`` keep slices whose
 output side is always ready), G7 (the completion slice replaces the
 completion register, so the latency stays 3 cycles) and G8 (the reset value
 stays 96). The bench runs, sign-off items and path maps named under "Covered
-by" passed on the grade in run r13, and so did the project checks named
+by" passed on the grade in runs r13 and r14, and so did the project checks named
 there, except the completion unit check's reset_chan run and the rate
 switch simulation's core run, which fail as its record states.
 

@@ -621,12 +621,12 @@ LEF outline, pins and pin order and the function of release 1.1. What
 changes for the chip is the core clock (1.000 ns, 30 ps setup uncertainty)
 and the Liberty views, written from the grade's layout at SS and FF in both
 functional modes (``make grade-views``, ``build/1ghz/flow/views/``). The
-core insertion is 299.9 ps at SS and the core skew 33.4 ps (run r13). The
+core insertion is 299.9 ps at SS and the core skew 33.4 ps (run r14). The
 crossing bounds are 1,000 ps. Software should write ``T_WB`` = 0070h at
 1 GHz (specification, section 14.4). The block's workload power is 87.0 mW
 at TT (estimate). Each ``scan_out`` port is low outside scan mode, because
 the grade drives it through an AND with ``scan_mode``. The grade is not
-signed off: run r13 ended SIGNOFF OPEN on the ready/busy item alone, and two
+signed off: run r14 ended SIGNOFF OPEN on the ready/busy item alone, and two
 runs of its own checks fail as listed in its record.
 
 

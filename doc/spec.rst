@@ -1586,10 +1586,10 @@ pin's access point (DRT-1231). Moving the core reset synchronizer beside the
 north-edge pins was tried and dropped, because its output then drives the
 unit copies across the block (-10.6 ps against -1.2 ps at placement).
 
-The release run r13 gave these figures.
+The release run r14 gave these figures, the same as the earlier run r13.
 
 =====================================  ==========================
-Figure                                 Run r13
+Figure                                 Run r14
 =====================================  ==========================
 Setup at SS, functional / scan shift   +10.1 / +468.4 ps
 Hold at FF, functional / scan shift    +6.9 / +3.9 ps

@@ -14,7 +14,7 @@ release 1.0. Release 2.0 is the 1 GHz core grade: the function of release
 1.1 in the same outline and pins, about 48,000 placed cells, closed at a
 1.000 ns core period.
 
-![Routed block of the 1 GHz grade, run r13](runs/layout_1ghz.png)
+![Routed block of the 1 GHz grade, runs r13 and r14 (the same layout)](runs/layout_1ghz.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst) (section 14 for the
 grade), its ports and registers in [doc/interface.rst](doc/interface.rst),
@@ -32,7 +32,7 @@ sources with a patch of its own (`grade_1ghz/`).
 
 | Release | Commit | Built by | Release run | Verdict |
 |---|---|---|---|---|
-| 2.0 (1 GHz grade) | `28fa0f6` (flow from `8ad637b`) | `make grade-signoff` | r13 | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
+| 2.0 (1 GHz grade) | `7b63f1a` | `make grade-signoff` | r14 | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
 | 1.1 | `1d5385e` (r07 ran on `fefb9f8`) | `make eco-signoff` | r07 | `SIGNOFF OPEN downham_nfc-eco (not signed off): 29 passed; open: sdc` |
 | 1.0 | `308e832` | `make signoff` | r05 (r06 repeated it) | `SIGNOFF OPEN downham_nfc (not signed off): 28 passed; open: sdc` |
 
@@ -54,19 +54,22 @@ After the chip reset both sides of each crossing restart, the channel
 sequencer loads only written descriptors, and each `scan_out` port is gated
 with `scan_mode`, so that the four-state reset check passes on the final
 netlist (review row G10).
-Its release run is r13 ([runs/r13_grade_release.rst](runs/r13_grade_release.rst)),
-`make grade-signoff` in a clean clone of `8ad637b` with an empty `build/`.
-The first sign-off run failed `crossings` on one merged pointer bit, and the
-crossing entry (`28fa0f6`) was pulled in before the sign-off run and the own
-checks ran again on the same layout. The whole run ended
+Its release run is r14 ([runs/r14_grade_release.rst](runs/r14_grade_release.rst)),
+`make grade-signoff` in a clean clone of `7b63f1a` with an empty `build/`,
+which ran from the release 1.0 floorplan through the grade's flow, the whole
+sign-off run and the own checks without a stop in 93 minutes. It ended
 `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc`, with
 `frozen`, `equiv`, `rtl`, `crossings` and `slack` passing, and the release
-bars ended `SIGNOFF FAIL` on the `sdc` item alone. Releases 1.0 and
+bars ended `SIGNOFF FAIL` on the `sdc` item alone. The make target ended
+with an error, because two runs of the own checks fail (listed below). The
+layout and figures are those of the earlier run r13
+([runs/r13_grade_release.rst](runs/r13_grade_release.rst)), which had pulled
+in a crossing entry between its flow and its sign-off run. Releases 1.0 and
 1.1 were rebuilt from a clean clone in run r12
 ([runs/r12_release_rebuild.rst](runs/r12_release_rebuild.rst)) by `make
 signoff` and `make eco-signoff`, with the figures of r05 and r07.
 
-| Target | Limit | Grade (r13) | Release 1.1 (r07) | State |
+| Target | Limit | Grade (r14) | Release 1.1 (r07) | State |
 |---|---|---|---|---|
 | Setup at SS, functional / scan shift | 0 ps at 1.000 ns core | +10.1 / +468.4 ps | +26.4 / +454.9 ps at 1.176 ns | met |
 | Hold at FF, functional / scan shift | 0 ps | +6.9 / +3.9 ps | +7.3 / +6.8 ps | met |
@@ -94,22 +97,23 @@ Still open in the grade besides the `sdc` item, each listed in
 
 * The rate switch simulation's `core` run plans its second reset in switch
   30, and the grade's run shows 29 switches, so that reset is never asserted
-  and the run fails. The `core_mid` run beside it, with resets in switches 1
-  and 15, passes.
+  and the run fails. Release 1.1 reaches a 30th switch in that run and the
+  grade does not, because the rate groups of one section of the bench
+  alternate with the core period (probe in the r14 record). The `core_mid`
+  run beside it, with resets in switches 1 and 15, passes.
 * The completion unit check's `reset_chan` run offers no two records of one
   vector back to back on the grade and fails. The `reset_chan_unit` run,
   which drives the unit alone, gives 1,073 such cases at a gap of 1 cycle.
+  On release 1.1 the five cases of that run are two pages of one vector
+  aborted by one channel reset, and on the grade the resets fall at other
+  points of the traffic (probe in the r14 record).
 * The reset copy mutant (`scan_mode` inverted in a registered core reset
   copy) survives the bench. `tests/core_reset` catches it inside the result
   crossing, and no port check shows it.
-* The layout of r13 was built before commit `b950166`, which connects the
-  supplies of the scan output gates at placement (the clock tree stage did
-  it in r13). A build from that commit passed CI's flow through placement
-  but was not run to the end.
-* The release bars on the r13 build ended `SIGNOFF FAIL downham_nfc_1ghz
+* The release bars on the r14 build ended `SIGNOFF FAIL downham_nfc_1ghz
   (not signed off): 29 passed; failed: sdc`, on the same ready/busy item.
-* Setup closes by 10.1 ps at SS. The worst paths are in
-  [runs/r13_worst_paths.txt](runs/r13_worst_paths.txt).
+* Setup closes by 10.1 ps at SS. The worst paths of r14 are those of r13,
+  in [runs/r13_worst_paths.txt](runs/r13_worst_paths.txt).
 
 ## Release 1.1
 
