@@ -1638,9 +1638,19 @@ adds. The four-state check runs on the final netlist as well as the RTL.
      - Records of one vector back to back before, during and after a
        channel reset, at the unit alone
      - 5 cycles of latency, a record gap of 1 cycle, cases in each window
+   * - Completion unit, ``reset_chan`` under seeds 2 to 16 (``tests/cpl``),
+       RTL
+     - The channel reset test of the testbench through the whole block,
+       with its resets at other points of the traffic
+     - Each seed passes the testbench but for an empty back-to-back count,
+       and the seeds together give back-to-back cases, with a record gap of
+       1 cycle and a latency of 5 cycles at most
 
 The core reset test counts pushes and pops inside the result and
 descriptor crossings, so it has no netlist form. The unit run of the
 completion check drives the completion unit alone, where the channel reset
 is only the pattern of records that it gives, and no channel reset passes
-through the block.
+through the block. The seeded runs pass channel resets through the block.
+A seed whose resets abort no two pages of one vector together gives no
+back-to-back case, which the testbench's own run fails on, so the seeded
+runs count their cases together.

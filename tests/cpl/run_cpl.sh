@@ -87,16 +87,23 @@ fi
 bench_tests=(order errors reset_chan reset_all)
 unit_test=reset_chan_unit
 tests=("${bench_tests[@]}" "$unit_test")
+
+# The channel reset test again under other seeds, so that its resets fall
+# at other points of the traffic. Seed 1 is the reset_chan run above.
+seeds=(2 3 4 5 6 7 8 9 10 11 12 13 14 15 16)
 run_limit=${CPL_TIMEOUT:-600}
-echo "cpl: running ${tests[*]} at $period ns"
+echo "cpl: running ${tests[*]} and reset_chan under seeds ${seeds[*]} at $period ns"
 export work run_limit period
 {
     for test in "${bench_tests[@]}"; do
-        echo "$work/obj/cpl_sim $test"
+        echo "$work/obj/cpl_sim $test $test 1"
     done
-    echo "$work/reset_obj/cpl_reset_sim $unit_test"
+    echo "$work/reset_obj/cpl_reset_sim $unit_test $unit_test 1"
+    for seed in "${seeds[@]}"; do
+        echo "$work/obj/cpl_sim reset_chan reset_chan_seed$seed $seed"
+    done
 } | xargs -P "$threads" -L 1 sh -c \
-    'timeout "$run_limit" "$0" +test="$1" +period_ns="$period" > "$work/run.$1.log" 2>&1; echo $? > "$work/run.$1.status"'
+    'timeout "$run_limit" "$0" +test="$1" +seed="$3" +period_ns="$period" > "$work/run.$2.log" 2>&1; echo $? > "$work/run.$2.status"'
 
 # ----------------------------------------------------------------------------
 # Verdict
@@ -155,6 +162,78 @@ for test in "${tests[@]}"; do
         status=1
     fi
 done
+
+# Seeded channel reset runs: each passes the bench but for the lack of
+# back-to-back records, which only their sum must have
+vacuous="completion unit: no records of one vector were offered back to back"
+seed_cases=0
+seed_latency_cases=0
+seed_worst_gap=-1
+seed_worst_latency=-1
+seeds_with_cases=0
+for seed in "${seeds[@]}"; do
+    name=reset_chan_seed$seed
+    log=$work/run.$name.log
+    code=$(cat "$work/run.$name.status" 2> /dev/null || echo missing)
+    if [[ ! -f $log ]]; then
+        echo "$name: no log $log"
+        status=1
+        continue
+    fi
+    if [[ $code == 124 ]]; then
+        echo "$name: time-out after $run_limit s, see $log"
+        status=1
+        continue
+    elif [[ $code != 0 ]]; then
+        echo "$name: simulator exit $code, see $log"
+        status=1
+        continue
+    fi
+
+    figure=()
+    while read -r key value; do
+        figure[$key]=$value
+    done < <(sed -nE 's/^FIGURE cpl_unit_(latency_cycles|latency_cases|record_gap_cycles|record_gap_cases) (-?[0-9]+)$/\1 \2/p' "$log")
+    if [[ ${#figure[@]} -ne 4 || $(grep -c "^FIGURE cpl_unit_" "$log") -ne 4 ]]; then
+        echo "$name: completion unit figures missing or unparsed, see $log"
+        status=1
+        continue
+    fi
+
+    # Only the empty back-to-back count may fail a seed
+    failures=$(grep -c "^BENCH FAIL at " "$log" || true)
+    other=$(grep "^BENCH FAIL at " "$log" | grep -vc ": $vacuous\$" || true)
+    last=$(grep "^BENCH" "$log" | tail -1)
+    if [[ $other -ne 0 ]]; then
+        grep "^BENCH FAIL at " "$log" | grep -v ": $vacuous\$" | head -10 | sed "s/^/$name: /"
+        status=1
+        continue
+    elif [[ $failures -eq 0 && $last != "BENCH PASS" ]]; then
+        echo "$name: no BENCH PASS, see $log"
+        status=1
+        continue
+    elif [[ $failures -ne 0 && ( ${figure[record_gap_cases]} -ne 0 || $last != "BENCH FAIL: $failures errors in reset_chan" ) ]]; then
+        echo "$name: unexpected verdict '$last' with ${figure[record_gap_cases]} back-to-back cases, see $log"
+        status=1
+        continue
+    fi
+
+    echo "$name: latency ${figure[latency_cycles]} cycles over ${figure[latency_cases]} cases, record gap ${figure[record_gap_cycles]} cycles over ${figure[record_gap_cases]} cases"
+    seed_cases=$((seed_cases + figure[record_gap_cases]))
+    seed_latency_cases=$((seed_latency_cases + figure[latency_cases]))
+    [[ ${figure[record_gap_cases]} -eq 0 ]] || seeds_with_cases=$((seeds_with_cases + 1))
+    [[ ${figure[record_gap_cycles]} -le $seed_worst_gap ]] || seed_worst_gap=${figure[record_gap_cycles]}
+    [[ ${figure[latency_cycles]} -le $seed_worst_latency ]] || seed_worst_latency=${figure[latency_cycles]}
+done
+
+echo "reset_chan seeds: $seeds_with_cases of ${#seeds[@]} seeds with back-to-back records, $seed_cases cases, worst gap $seed_worst_gap cycles, worst latency $seed_worst_latency cycles over $seed_latency_cases cases"
+if [[ $seed_cases -eq 0 ]]; then
+    echo "reset_chan seeds: FAIL: no records of one vector offered back to back under any seed"
+    status=1
+elif [[ $seed_worst_gap -gt 1 || $seed_worst_latency -gt 5 || $seed_latency_cases -eq 0 ]]; then
+    echo "reset_chan seeds: FAIL: record gap $seed_worst_gap cycles (limit 1), latency $seed_worst_latency cycles (limit 5)"
+    status=1
+fi
 
 if [[ $measured -gt 0 ]]; then
     echo "cpl: worst latency $worst_latency cycles over $latency_cases cases, worst record gap $worst_gap cycles over $gap_cases cases ($measured of ${#tests[@]} runs measured)"

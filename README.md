@@ -85,7 +85,7 @@ signoff` and `make eco-signoff`, with the figures of r05 and r07.
 | Layout against the grade's synthesis and RTL | proved equal | `equiv` and `rtl` pass | | met |
 | Bench on RTL and netlists, coverage, mutants | every run; 90%; 85% and 70% | pass; 97.9% and 96.1%; 93.3% and 85% | pass | met |
 | Bus fill in data phases | 100% | 100% (`+test=workload`) | 100% | met |
-| Completion latency, record gap | 5 cycles, 1 cycle | 3 cycles, 1 cycle (four runs); the reset_chan run fails | 3, 1 | open (test) |
+| Completion latency, record gap | 5 cycles, 1 cycle | 3 cycles, 1 cycle (four runs, and reset_chan under seeds 2 to 16 after r14); the reset_chan run fails | 3, 1 | open (test) |
 | Rate switch, RTL and netlist | no phase under 625 ps, no lost sector | 625 ps over 102,201 phases and 29 switches, none lost; core_mid passes; the core run fails (second reset never asserted) | 625 ps, none lost | open (test) |
 | Scan shift through every chain | every chain shifts | 8 chains (1,281 x 5, 1,277, 572, 193), pass | 8 chains | met |
 | Reset, four-state | no control output unknown | RTL and final netlist pass | RTL only | met |
@@ -106,7 +106,9 @@ Still open in the grade besides the `sdc` item, each listed in
   which drives the unit alone, gives 1,073 such cases at a gap of 1 cycle.
   On release 1.1 the five cases of that run are two pages of one vector
   aborted by one channel reset, and on the grade the resets fall at other
-  points of the traffic (probe in the r14 record).
+  points of the traffic (probe in the r14 record). The same test under
+  seeds 2 to 16, added after r14, passes on the grade's RTL with 23 such
+  cases at a gap of 1 cycle in 12 of the 15 seeds.
 * The reset copy mutant (`scan_mode` inverted in a registered core reset
   copy) survives the bench. `tests/core_reset` catches it inside the result
   crossing, and no port check shows it.
