@@ -15,8 +15,11 @@ The figures of the r13 record (setup, hold, skew, insertion, cells, SLVT
 share, IR drop and power) are the same in r14, and so is the worst path of
 every mode, corner and check: ``runs/worst_paths.py`` on r14's reports
 wrote a file byte for byte equal to ``r13_worst_paths.txt``, which therefore
-stands for both runs and was not committed again. No other figure of the
-two runs was compared.
+stands for both runs and was not committed again. The routed picture
+written from r14's database is byte for byte ``layout_1ghz.png``. No other
+figure of the two runs was compared. After the run, ``signoff run ...
+--record`` on the same build wrote the grade's rows of ``signoff.csv`` from
+its figures.
 
 Verdict
 =======
