@@ -232,7 +232,7 @@ Still open besides the `sdc` item:
   inside the block. The sign-off bench measures 6 cycles at the ports.
 
 Continuous integration (`.ci/run`) works on the grade and passed on a
-clean clone of commit `b950166` with an empty `HOME` in 12 minutes, beside
+clean clone of commit `f327616` with an empty `HOME` in 8 minutes, beside
 other runs on the same host. The
 design and bench checks of releases 1.0 and 1.1 and their completion unit
 checks moved to `make release-checks`, run before each release.
