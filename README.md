@@ -67,7 +67,10 @@ layout and figures are those of the earlier run r13
 in a crossing entry between its flow and its sign-off run. Releases 1.0 and
 1.1 were rebuilt from a clean clone in run r12
 ([runs/r12_release_rebuild.rst](runs/r12_release_rebuild.rst)) by `make
-signoff` and `make eco-signoff`, with the figures of r05 and r07.
+signoff` and `make eco-signoff`, with the figures of r05 and r07, and again
+from `7b63f1a` in run r15
+([runs/r15_release_rebuild.rst](runs/r15_release_rebuild.rst)), with the
+same figures and their own checks passing.
 
 | Target | Limit | Grade (r14) | Release 1.1 (r07) | State |
 |---|---|---|---|---|
