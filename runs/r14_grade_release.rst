@@ -126,5 +126,27 @@ copies of the benches outside the repository.
   the lost phase is issued again (specification, section 5). The bench's
   own checks of that run pass on the grade.
 
+After the run, on the RTL of commit a66db96 (the grade's RTL unchanged
+since 7b63f1a), the same probe builds were run with the core period of the
+other release exchanged (``+period_ns``), to part the clock from the RTL.
+
+=================================  =====================  =====================
+Run                                Release 1.1 RTL        Grade RTL
+=================================  =====================  =====================
+Switch ``core``, 1.176 ns          30 switches, pass      29 switches, fail
+Switch ``core``, 1.000 ns          29 switches, fail      29 switches, fail
+Switch plain, 1.176 / 1.000 ns     29 / 29 switches       29 / 29 switches
+``reset_chan`` seed 1, 1.176 ns    5 cases, 22 aborted    2 cases, 13 aborted
+``reset_chan`` seed 1, 1.000 ns    1 case, 10 aborted     0 cases, 9 aborted
+=================================  =====================  =====================
+
+Release 1.1's own RTL at 1 GHz reaches no switch 30 either, so the
+``core`` run's plan holds only for release 1.1 at 850 MHz. In the
+``reset_chan`` run the count of back-to-back cases follows the aborted
+pages, which fall from 22 to 10 on release 1.1 and from 13 to 9 on the
+grade when the core period goes from 1.176 ns to 1.000 ns, and the grade
+passes that run at 1.176 ns. Every other check of those runs passed in all
+eight.
+
 These probes rest on simulation and reading. Neither was turned into a
 change of the tests, which stay as they are.

@@ -102,14 +102,17 @@ Still open in the grade besides the `sdc` item, each listed in
   30, and the grade's run shows 29 switches, so that reset is never asserted
   and the run fails. Release 1.1 reaches a 30th switch in that run and the
   grade does not, because the rate groups of one section of the bench
-  alternate with the core period (probe in the r14 record). The `core_mid`
-  run beside it, with resets in switches 1 and 15, passes.
+  alternate with the core period (probe in the r14 record). Release 1.1's
+  own RTL run at 1.000 ns also stops at 29 switches and fails the same way.
+  The `core_mid` run beside it, with resets in switches 1 and 15, passes.
 * The completion unit check's `reset_chan` run offers no two records of one
   vector back to back on the grade and fails. The `reset_chan_unit` run,
   which drives the unit alone, gives 1,073 such cases at a gap of 1 cycle.
   On release 1.1 the five cases of that run are two pages of one vector
   aborted by one channel reset, and on the grade the resets fall at other
-  points of the traffic (probe in the r14 record). The same test under
+  points of the traffic (probe in the r14 record). Run at 1.176 ns, the
+  grade's RTL gives 2 cases and passes, and release 1.1's RTL at 1.000 ns
+  gives 1. The same test under
   seeds 2 to 16, added after r14, passes on the grade's RTL with 23 such
   cases at a gap of 1 cycle in 12 of the 15 seeds.
 * The reset copy mutant (`scan_mode` inverted in a registered core reset
