@@ -100,11 +100,12 @@ Still open in the grade besides the `sdc` item, each listed in
 
 * The rate switch simulation's `core` run plans its second reset in switch
   30, and the grade's run shows 29 switches, so that reset is never asserted
-  and the run fails. Release 1.1 reaches a 30th switch in that run and the
-  grade does not, because the rate groups of one section of the bench
-  alternate with the core period (probe in the r14 record). Release 1.1's
-  own RTL run at 1.000 ns also stops at 29 switches and fails the same way.
-  The `core_mid` run beside it, with resets in switches 1 and 15, passes.
+  and the run fails. The rate groups of one section of the bench alternate
+  as core and channel work interleave, so the count follows the core period
+  and the cycle timing of the RTL. In probes (r14 record) only release 1.1's
+  RTL at 1.176 ns reaches a 30th switch: release 1.1's RTL at 1.000 ns and
+  the grade's RTL at either period stop at 29. The `core_mid` run beside
+  it, with resets in switches 1 and 15, passes.
 * The completion unit check's `reset_chan` run offers no two records of one
   vector back to back on the grade and fails. The `reset_chan_unit` run,
   which drives the unit alone, gives 1,073 such cases at a gap of 1 cycle.
