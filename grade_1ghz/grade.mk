@@ -65,7 +65,7 @@ grade-flow-ci: $(GRADE_BUILD)/sources.done
 # Sign-off
 # ----------------------------------------------------------------------------
 # Function checks that need only the sources
-.PHONY: grade-signoff-ci grade-slice grade-cpl grade-unit-reset grade-core-reset grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
+.PHONY: grade-signoff-ci grade-slice grade-cpl grade-unit-reset grade-core-reset grade-program-order grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
 grade-signoff-ci: $(GRADE_BUILD)/sources.done
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/grade-ci
 
@@ -92,6 +92,13 @@ grade-core-reset: $(GRADE_BUILD)/sources.done
 	DESIGN_JSON=$(GRADE_DESIGN) CORE_RESET_WORK=$(GRADE_BUILD)/tests/core_reset THREADS=$(THREADS) \
 	    tests/core_reset/run_core_reset.sh
 
+# Two programs of one die in both program buffers, with the arrival of the
+# held program words swept over 48 core cycles. Its figures read RTL names,
+# so it has no netlist form.
+grade-program-order: $(GRADE_BUILD)/sources.done
+	DESIGN_JSON=$(GRADE_DESIGN) PROGRAM_ORDER_WORK=$(GRADE_BUILD)/tests/program_order THREADS=$(THREADS) \
+	    tests/program_order/run_program_order.sh
+
 # The clock tree check reads the constraints of the folder it runs in, so it
 # runs in the staged tree, which holds a copy of tests/.
 grade-clock-tree: $(GRADE_BUILD)/sources.done
@@ -112,6 +119,7 @@ grade-own-checks: $(GRADE_BUILD)/sources.done
 	$(MAKE) --no-print-directory grade-slice || status=1; \
 	$(MAKE) --no-print-directory grade-unit-reset || status=1; \
 	$(MAKE) --no-print-directory grade-core-reset || status=1; \
+	$(MAKE) --no-print-directory grade-program-order || status=1; \
 	exit $$status
 
 # The grade from the sources: the release 1.0 floorplan that holds the
