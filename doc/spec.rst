@@ -1631,6 +1631,11 @@ adds. The four-state check runs on the final netlist as well as the RTL.
        crossing, at both rates, and the traffic after them
      - No result or descriptor from before a reset used after it, every
        vector after the resets completed, no port check error
+   * - Program order (``tests/program_order``), RTL
+     - Two programs of one die in both program buffers, with the held
+       program words released at 48 offsets of one core cycle
+     - Every program completed with a clean status within its bound, each
+       page holding its own data and read back through the block
    * - Rate switch, ``core_mid`` run (``tests/switch``)
      - Core resets inside switches 1 and 15
      - As the other rate switch runs

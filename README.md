@@ -119,6 +119,12 @@ Still open in the grade besides the `sdc` item, each listed in
 * The reset copy mutant (`scan_mode` inverted in a registered core reset
   copy) survives the bench. `tests/core_reset` catches it inside the result
   crossing, and no port check shows it.
+* The four survivors of releases 1.0 and 1.1 survive on the grade too. For
+  the buffer order one, `tests/program_order` puts two programs of one die
+  into both program buffers at 48 swept offsets and passes on the planted
+  mutant as on the design: the fill take never comes closer than 635 core
+  cycles to the data-in result whose edge the mutant needs. It fails on a
+  copy whose wait flag never clears.
 * The release bars on the r14 build ended `SIGNOFF FAIL downham_nfc_1ghz
   (not signed off): 29 passed; failed: sdc`, on the same ready/busy item.
 * Setup closes by 10.1 ps at SS. The worst paths of r14 are those of r13,
@@ -270,9 +276,10 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | `make grade-sources` | the grade's staged tree in `build/1ghz/src`: release 1.1 sources, `grade_1ghz/rtl.patch`, the grade's constraint and flow files |
 | `make grade-synth` ... `make grade-views` | the grade's flow stages, run by the released flow rules in the staged tree |
 | `make grade-signoff` | the grade from the sources: the release 1.0 floorplan for the frozen pins, the grade's flow to GDS and views, its whole sign-off run, then `make grade-own-checks` |
-| `make grade-own-checks` | rate switch, four-state reset (RTL and final netlist), scan shift, SLVT share, ready/busy, clock tree, completion unit, stream slice, crossing restart model and core reset checks on the grade |
+| `make grade-own-checks` | rate switch, four-state reset (RTL and final netlist), scan shift, SLVT share, ready/busy, clock tree, completion unit, stream slice, crossing restart model, core reset and program order checks on the grade |
 | `make grade-unit-reset` | the bounded model of a crossing FIFO and its reset synchronizers from any start state |
 | `make grade-core-reset` | a core reset alone with phase results waiting in the result crossing, on the grade's RTL |
+| `make grade-program-order` | two programs of one die in both program buffers, with the held program words released at 48 swept offsets, on the grade's RTL |
 | `make release-checks` | the design and bench checks of releases 1.0 and 1.1 and their completion unit checks, run before each release instead of in CI |
 
 `build/` holds every generated file and is rebuilt from the committed sources.
