@@ -14,7 +14,7 @@ release 1.0. Release 2.0 is the 1 GHz core grade: the function of release
 1.1 in the same outline and pins, about 48,000 placed cells, closed at a
 1.000 ns core period.
 
-![Routed block of the 1 GHz grade, runs r13 and r14 (the same layout)](runs/layout_1ghz.png)
+![Routed block of the 1 GHz grade, runs r13, r14 and r16 (the same layout)](runs/layout_1ghz.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst) (section 14 for the
 grade), its ports and registers in [doc/interface.rst](doc/interface.rst),
@@ -32,7 +32,7 @@ sources with a patch of its own (`grade_1ghz/`).
 
 | Release | Commit | Built by | Release run | Verdict |
 |---|---|---|---|---|
-| 2.0 (1 GHz grade) | `7b63f1a` | `make grade-signoff` | r14 | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
+| 2.0 (1 GHz grade) | `eb66189` (grade unchanged since `7b63f1a`) | `make grade-signoff` | r16 (r14 on `7b63f1a`) | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
 | 1.1 | `1d5385e` (r07 ran on `fefb9f8`) | `make eco-signoff` | r07 | `SIGNOFF OPEN downham_nfc-eco (not signed off): 29 passed; open: sdc` |
 | 1.0 | `308e832` | `make signoff` | r05 (r06 repeated it) | `SIGNOFF OPEN downham_nfc (not signed off): 28 passed; open: sdc` |
 
@@ -54,10 +54,13 @@ After the chip reset both sides of each crossing restart, the channel
 sequencer loads only written descriptors, and each `scan_out` port is gated
 with `scan_mode`, so that the four-state reset check passes on the final
 netlist (review row G10).
-Its release run is r14 ([runs/r14_grade_release.rst](runs/r14_grade_release.rst)),
-`make grade-signoff` in a clean clone of `7b63f1a` with an empty `build/`,
-which ran from the release 1.0 floorplan through the grade's flow, the whole
-sign-off run and the own checks without a stop in 93 minutes. It ended
+Its release run is r16 ([runs/r16_grade_release.rst](runs/r16_grade_release.rst)),
+`make grade-signoff` in a clean clone of `eb66189` with an empty `build/` on
+a new machine, which ran from the release 1.0 floorplan through the grade's
+flow, the whole sign-off run and the own checks without a stop in 100
+minutes. Its figures, worst paths and layout equal those of r14
+([runs/r14_grade_release.rst](runs/r14_grade_release.rst)) on `7b63f1a`,
+whose grade sources are the same. It ended
 `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc`, with
 `frozen`, `equiv`, `rtl`, `crossings` and `slack` passing, and the release
 bars ended `SIGNOFF FAIL` on the `sdc` item alone. The make target ended
@@ -72,7 +75,7 @@ from `7b63f1a` in run r15
 ([runs/r15_release_rebuild.rst](runs/r15_release_rebuild.rst)), with the
 same figures and their own checks passing.
 
-| Target | Limit | Grade (r14) | Release 1.1 (r07) | State |
+| Target | Limit | Grade (r16) | Release 1.1 (r07) | State |
 |---|---|---|---|---|
 | Setup at SS, functional / scan shift | 0 ps at 1.000 ns core | +10.1 / +468.4 ps | +26.4 / +454.9 ps at 1.176 ns | met |
 | Hold at FF, functional / scan shift | 0 ps | +6.9 / +3.9 ps | +7.3 / +6.8 ps | met |
@@ -88,7 +91,7 @@ same figures and their own checks passing.
 | Layout against the grade's synthesis and RTL | proved equal | `equiv` and `rtl` pass | | met |
 | Bench on RTL and netlists, coverage, mutants | every run; 90%; 85% and 70% | pass; 97.9% and 96.1%; 93.3% and 85% | pass | met |
 | Bus fill in data phases | 100% | 100% (`+test=workload`) | 100% | met |
-| Completion latency, record gap | 5 cycles, 1 cycle | 3 cycles, 1 cycle (four runs, and reset_chan under seeds 2 to 16 after r14); the reset_chan run fails | 3, 1 | open (test) |
+| Completion latency, record gap | 5 cycles, 1 cycle | 3 cycles, 1 cycle (four runs, and reset_chan under seeds 2 to 16, 23 cases in 12 seeds); the reset_chan run fails | 3, 1 | open (test) |
 | Rate switch, RTL and netlist | no phase under 625 ps, no lost sector | 625 ps over 102,201 phases and 29 switches, none lost; core_mid passes; the core run fails (second reset never asserted) | 625 ps, none lost | open (test) |
 | Scan shift through every chain | every chain shifts | 8 chains (1,281 x 5, 1,277, 572, 193), pass | 8 chains | met |
 | Reset, four-state | no control output unknown | RTL and final netlist pass | RTL only | met |
@@ -113,9 +116,8 @@ Still open in the grade besides the `sdc` item, each listed in
   aborted by one channel reset, and on the grade the resets fall at other
   points of the traffic (probe in the r14 record). Run at 1.176 ns, the
   grade's RTL gives 2 cases and passes, and release 1.1's RTL at 1.000 ns
-  gives 1. The same test under
-  seeds 2 to 16, added after r14, passes on the grade's RTL with 23 such
-  cases at a gap of 1 cycle in 12 of the 15 seeds.
+  gives 1. The same test under seeds 2 to 16 passes on the grade's RTL in
+  r16, with 23 such cases at a gap of 1 cycle in 12 of the 15 seeds.
 * The reset copy mutant (`scan_mode` inverted in a registered core reset
   copy) survives the bench. `tests/core_reset` catches it inside the result
   crossing, and no port check shows it.
@@ -125,10 +127,11 @@ Still open in the grade besides the `sdc` item, each listed in
   mutant as on the design: the fill take never comes closer than 635 core
   cycles to the data-in result whose edge the mutant needs. It fails on a
   copy whose wait flag never clears.
-* The release bars on the r14 build ended `SIGNOFF FAIL downham_nfc_1ghz
-  (not signed off): 29 passed; failed: sdc`, on the same ready/busy item.
-* Setup closes by 10.1 ps at SS. The worst paths of r14 are those of r13,
-  in [runs/r13_worst_paths.txt](runs/r13_worst_paths.txt).
+* The release bars on the r14 and r16 builds ended `SIGNOFF FAIL
+  downham_nfc_1ghz (not signed off): 29 passed; failed: sdc`, on the same
+  ready/busy item.
+* Setup closes by 10.1 ps at SS. The worst paths of r14 and r16 are those
+  of r13, in [runs/r13_worst_paths.txt](runs/r13_worst_paths.txt).
 
 ## Release 1.1
 
@@ -245,8 +248,8 @@ Still open besides the `sdc` item:
   inside the block. The sign-off bench measures 6 cycles at the ports.
 
 Continuous integration (`.ci/run`) works on the grade and passed on a
-clean clone of commit `f327616` with an empty `HOME` in 8 minutes, beside
-other runs on the same host. The
+clean clone of commit `2a470ca` with an empty `HOME` and no lock beside it
+in 9 minutes (531 s), beside another run on the same host. The
 design and bench checks of releases 1.0 and 1.1 and their completion unit
 checks moved to `make release-checks`, run before each release.
 
