@@ -134,6 +134,13 @@ What failed or went unchecked
   as above.
 * Five mutants survive the bench, the four of earlier releases and the reset
   copy mutant. Their reasons rest on reading and simulation, not on a proof.
+* The program order test has weak points of its own. Its completion bound
+  holds an allowance of 64 core cycles per phase and per page that no
+  specification figure gives, because the specification states no crossing
+  latency. It reaches the two-buffer case only through the codec model's
+  hold of the program words after the 40th, on dies 2 and 5, and every
+  offset lands in the same pattern. Its figures read RTL names, so it has
+  no netlist form.
 * Releases 1.0 and 1.1 were not rebuilt in this run. Their last rebuild is
   r15, on commit ``7b63f1a``. The commits since change no RTL, bench,
   constraint, flow, ECO or sign-off configuration file.
