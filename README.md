@@ -72,7 +72,9 @@ in a crossing entry between its flow and its sign-off run. Releases 1.0 and
 ([runs/r12_release_rebuild.rst](runs/r12_release_rebuild.rst)) by `make
 signoff` and `make eco-signoff`, with the figures of r05 and r07, and again
 from `7b63f1a` in run r15
-([runs/r15_release_rebuild.rst](runs/r15_release_rebuild.rst)), with the
+([runs/r15_release_rebuild.rst](runs/r15_release_rebuild.rst)) and from
+`eb2a911` on the machine of r16 in run r17
+([runs/r17_release_rebuild.rst](runs/r17_release_rebuild.rst)), with the
 same figures and their own checks passing.
 
 | Target | Limit | Grade (r16) | Release 1.1 (r07) | State |
