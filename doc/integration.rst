@@ -626,8 +626,16 @@ crossing bounds are 1,000 ps. Software should write ``T_WB`` = 0070h at
 1 GHz (specification, section 14.4). The block's workload power is 87.0 mW
 at TT (estimate). Each ``scan_out`` port is low outside scan mode, because
 the grade drives it through an AND with ``scan_mode``. The grade is not
-signed off: run r14 ended SIGNOFF OPEN on the ready/busy item alone, and two
-runs of its own checks fail as listed in its record.
+signed off: runs r14 and r16 ended SIGNOFF OPEN on the ready/busy item
+alone, and two runs of its own checks fail as listed in their records.
+
+Hold at FF leaves at least 6.9 ps between registers inside the grade in
+every mode, which covers the few picoseconds that hold inside a block can
+lose when the chip is timed flat. The smallest hold slack, 3.9 ps, is on
+input ports in scan shift (``ldpc_wr_tag``, ``reg_wdata`` and ``cmd_data``
+into their first registers), against the tester's 0 ps minimum input delay
+(section 9). These figures come from r16's database, timed at FF with one
+corner loaded as sign-off does.
 
 
 13 Known limitations

@@ -126,6 +126,35 @@ with an empty ``HOME`` and no lock beside the clone, in 531 s, beside the
 release bars run. The sign-off command reported the lock check as not
 applicable there.
 
+The ``sdc`` check was run once more on r16's build on 2026-12-24, alone
+(``signoff run signoff/downham_nfc_1ghz.toml --only sdc``, version 1.6d,
+863 s), and gave the same three items on the ready/busy driving cell.
+
+Hold margin for flat timing at the chip
+---------------------------------------
+
+Hold inside a block can read a few picoseconds worse when the chip times it
+flat, so r16's final database was timed again at FF with one corner loaded
+(``openroad`` with the final SPEF and each mode's SDC, after the session,
+not part of the make target). That session gave the sign-off figures
+exactly, 3.92 ps in scan shift and 6.91 ps in both functional modes. With
+SS and FF loaded together, as in the flow's ECO stage, scan shift read
+4.92 ps, 1 ps better than sign-off. The 400 worst hold paths of each mode
+split as below.
+
+.. code-block:: text
+
+   scan_shift  ldpc_wr_tag[7] -> u_codec.u_word_slice.entry_data_q[0][71]/D        3.92 ps
+   scan_shift  reg_wdata[18] -> u_regs.busy_timeout_q[18]/D                         4.27 ps
+   scan_shift  u_chan_seq.prog_word[50] -> u_chan_seq.read_fifo_write_data[4]/SI    6.91 ps
+   full_rate   u_chan_seq.prog_word[50] -> u_chan_seq.read_fifo_write_data[4]/SI    6.91 ps
+   full_rate   reg_wdata[18] -> u_regs.busy_timeout_q[18]/D                        11.17 ps
+
+Every path under 6.9 ps starts at an input port in scan shift, where the
+tester's minimum input delay of 0 ps sets the margin, and no register to
+register path is under 6.9 ps in any mode. No hold margin stage was added,
+and ``doc/integration.rst`` (section 12) gives the figures to the chip.
+
 What failed or went unchecked
 =============================
 
