@@ -134,6 +134,10 @@ Still open in the grade besides the `sdc` item, each listed in
   ready/busy item.
 * Setup closes by 10.1 ps at SS. The worst paths of r14 and r16 are those
   of r13, in [runs/r13_worst_paths.txt](runs/r13_worst_paths.txt).
+* Hold closes by 3.9 ps at FF, on scan shift input ports against the
+  tester's 0 ps minimum. Between registers every mode keeps at least 6.9 ps
+  at FF for the chip's flat timing (r16's database, one corner loaded, in
+  the r16 record).
 
 ## Release 1.1
 
@@ -250,8 +254,8 @@ Still open besides the `sdc` item:
   inside the block. The sign-off bench measures 6 cycles at the ports.
 
 Continuous integration (`.ci/run`) works on the grade and passed on a
-clean clone of commit `8e81321` with an empty `HOME` and no lock beside it
-in 494 s, alone on the host. The
+clean clone of commit `b5a407c` with an empty `HOME` and no lock beside it
+in 537 s, alone on the host. The
 design and bench checks of releases 1.0 and 1.1 and their completion unit
 checks moved to `make release-checks`, run before each release.
 
