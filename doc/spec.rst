@@ -1636,6 +1636,13 @@ adds. The four-state check runs on the final netlist as well as the RTL.
        program words released at 48 offsets of one core cycle
      - Every program completed with a clean status within its bound, each
        page holding its own data and read back through the block
+   * - Channel clock mux proof (``tests/chan_mux``)
+     - ``nfc_chan_clock_mux`` with both PHY clocks and the core clock at
+       their periods and any phases, in steps of 62.5 ps, the rate request
+       changed at any step once the enables show the last one done
+     - Never both enables on, every high phase of ``clk_chan`` a whole high
+       phase of one PHY clock, no low phase under 625 ps (proven), and a
+       switch each way reached
    * - Rate switch, ``core_mid`` run (``tests/switch``)
      - Core resets inside switches 1 and 15
      - As the other rate switch runs

@@ -65,7 +65,7 @@ grade-flow-ci: $(GRADE_BUILD)/sources.done
 # Sign-off
 # ----------------------------------------------------------------------------
 # Function checks that need only the sources
-.PHONY: grade-signoff-ci grade-slice grade-cpl grade-unit-reset grade-core-reset grade-program-order grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
+.PHONY: grade-signoff-ci grade-slice grade-cpl grade-unit-reset grade-core-reset grade-program-order grade-chan-mux grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
 grade-signoff-ci: $(GRADE_BUILD)/sources.done
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/grade-ci
 
@@ -99,6 +99,12 @@ grade-program-order: $(GRADE_BUILD)/sources.done
 	DESIGN_JSON=$(GRADE_DESIGN) PROGRAM_ORDER_WORK=$(GRADE_BUILD)/tests/program_order THREADS=$(THREADS) \
 	    tests/program_order/run_program_order.sh
 
+# Phases of the channel clock mux at the PHY clock periods, proven on the
+# design and on the surviving slow-side wait mutant, and refuted on a copy
+# without the fast-side wait
+grade-chan-mux: $(GRADE_BUILD)/sources.done
+	DESIGN_JSON=$(GRADE_DESIGN) CHAN_MUX_WORK=$(GRADE_BUILD)/tests/chan_mux tests/chan_mux/run_chan_mux.sh
+
 # The clock tree check reads the constraints of the folder it runs in, so it
 # runs in the staged tree, which holds a copy of tests/.
 grade-clock-tree: $(GRADE_BUILD)/sources.done
@@ -120,6 +126,7 @@ grade-own-checks: $(GRADE_BUILD)/sources.done
 	$(MAKE) --no-print-directory grade-unit-reset || status=1; \
 	$(MAKE) --no-print-directory grade-core-reset || status=1; \
 	$(MAKE) --no-print-directory grade-program-order || status=1; \
+	$(MAKE) --no-print-directory grade-chan-mux || status=1; \
 	exit $$status
 
 # The grade from the sources: the release 1.0 floorplan that holds the

@@ -129,6 +129,12 @@ Still open in the grade besides the `sdc` item, each listed in
   mutant as on the design: the fill take never comes closer than 635 core
   cycles to the data-in result whose edge the mutant needs. It fails on a
   copy whose wait flag never clears.
+  For the channel mux one, `tests/chan_mux` proves on a model without cell
+  delays, with every clock at its specified period and any phase, that the
+  mutant keeps the interface's rules for the channel clock as the design
+  does (no overlap, whole high phases, low phases of at least 625 ps). It
+  only starts the slow branch earlier, which the interface leaves open. The
+  proof fails on a copy without the fast-side wait.
 * The release bars on the r14 and r16 builds ended `SIGNOFF FAIL
   downham_nfc_1ghz (not signed off): 29 passed; failed: sdc`, on the same
   ready/busy item.
@@ -285,10 +291,11 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | `make grade-sources` | the grade's staged tree in `build/1ghz/src`: release 1.1 sources, `grade_1ghz/rtl.patch`, the grade's constraint and flow files |
 | `make grade-synth` ... `make grade-views` | the grade's flow stages, run by the released flow rules in the staged tree |
 | `make grade-signoff` | the grade from the sources: the release 1.0 floorplan for the frozen pins, the grade's flow to GDS and views, its whole sign-off run, then `make grade-own-checks` |
-| `make grade-own-checks` | rate switch, four-state reset (RTL and final netlist), scan shift, SLVT share, ready/busy, clock tree, completion unit, stream slice, crossing restart model, core reset and program order checks on the grade |
+| `make grade-own-checks` | rate switch, four-state reset (RTL and final netlist), scan shift, SLVT share, ready/busy, clock tree, completion unit, stream slice, crossing restart model, core reset, program order and channel clock mux checks on the grade |
 | `make grade-unit-reset` | the bounded model of a crossing FIFO and its reset synchronizers from any start state |
 | `make grade-core-reset` | a core reset alone with phase results waiting in the result crossing, on the grade's RTL |
 | `make grade-program-order` | two programs of one die in both program buffers, with the held program words released at 48 swept offsets, on the grade's RTL |
+| `make grade-chan-mux` | a proof of the channel clock mux's phases at the PHY clock periods, on the design and on the surviving slow-side wait mutant, with a copy that lacks the fast-side wait, which must fail |
 | `make release-checks` | the design and bench checks of releases 1.0 and 1.1 and their completion unit checks, run before each release instead of in CI |
 
 `build/` holds every generated file and is rebuilt from the committed sources.
