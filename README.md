@@ -32,7 +32,7 @@ sources with a patch of its own (`grade_1ghz/`).
 
 | Release | Commit | Built by | Release run | Verdict |
 |---|---|---|---|---|
-| 2.0 (1 GHz grade) | `eb66189` (grade unchanged since `7b63f1a`) | `make grade-signoff` | r16 (r14 on `7b63f1a`) | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
+| 2.0 (1 GHz grade) | `07e4829` (grade unchanged since `7b63f1a`) | `make grade-signoff` | r18 (r16 on `eb66189`, r14 on `7b63f1a`) | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
 | 1.1 | `1d5385e` (r07 ran on `fefb9f8`) | `make eco-signoff` | r07 | `SIGNOFF OPEN downham_nfc-eco (not signed off): 29 passed; open: sdc` |
 | 1.0 | `308e832` | `make signoff` | r05 (r06 repeated it) | `SIGNOFF OPEN downham_nfc (not signed off): 28 passed; open: sdc` |
 
@@ -54,11 +54,14 @@ After the chip reset both sides of each crossing restart, the channel
 sequencer loads only written descriptors, and each `scan_out` port is gated
 with `scan_mode`, so that the four-state reset check passes on the final
 netlist (review row G10).
-Its release run is r16 ([runs/r16_grade_release.rst](runs/r16_grade_release.rst)),
-`make grade-signoff` in a clean clone of `eb66189` with an empty `build/` on
-a new machine, which ran from the release 1.0 floorplan through the grade's
-flow, the whole sign-off run and the own checks without a stop in 100
-minutes. Its figures, worst paths and layout equal those of r14
+Its latest release run is r18 ([runs/r18_grade_release.rst](runs/r18_grade_release.rst)),
+`make grade-signoff` in a clean clone of `07e4829` with an empty `build/`,
+which ran from the release 1.0 floorplan through the grade's flow, the
+whole sign-off run and the own checks without a stop in 108 minutes, and
+gave every figure and worst path of r16
+([runs/r16_grade_release.rst](runs/r16_grade_release.rst)). Run r16 was the
+same target on `eb66189` on a new machine, in 100 minutes. Its figures,
+worst paths and layout equal those of r14
 ([runs/r14_grade_release.rst](runs/r14_grade_release.rst)) on `7b63f1a`,
 whose grade sources are the same. It ended
 `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc`, with
@@ -77,7 +80,7 @@ from `7b63f1a` in run r15
 ([runs/r17_release_rebuild.rst](runs/r17_release_rebuild.rst)), with the
 same figures and their own checks passing.
 
-| Target | Limit | Grade (r16) | Release 1.1 (r07) | State |
+| Target | Limit | Grade (r16, r18) | Release 1.1 (r07) | State |
 |---|---|---|---|---|
 | Setup at SS, functional / scan shift | 0 ps at 1.000 ns core | +10.1 / +468.4 ps | +26.4 / +454.9 ps at 1.176 ns | met |
 | Hold at FF, functional / scan shift | 0 ps | +6.9 / +3.9 ps | +7.3 / +6.8 ps | met |
@@ -119,7 +122,7 @@ Still open in the grade besides the `sdc` item, each listed in
   points of the traffic (probe in the r14 record). Run at 1.176 ns, the
   grade's RTL gives 2 cases and passes, and release 1.1's RTL at 1.000 ns
   gives 1. The same test under seeds 2 to 16 passes on the grade's RTL in
-  r16, with 23 such cases at a gap of 1 cycle in 12 of the 15 seeds.
+  r16 and r18, with 23 such cases at a gap of 1 cycle in 12 of the 15 seeds.
 * The reset copy mutant (`scan_mode` inverted in a registered core reset
   copy) survives the bench. `tests/core_reset` catches it inside the result
   crossing, and no port check shows it.
@@ -138,7 +141,7 @@ Still open in the grade besides the `sdc` item, each listed in
 * The release bars on the r14 and r16 builds ended `SIGNOFF FAIL
   downham_nfc_1ghz (not signed off): 29 passed; failed: sdc`, on the same
   ready/busy item.
-* Setup closes by 10.1 ps at SS. The worst paths of r14 and r16 are those
+* Setup closes by 10.1 ps at SS. The worst paths of r14, r16 and r18 are those
   of r13, in [runs/r13_worst_paths.txt](runs/r13_worst_paths.txt).
 * Hold closes by 3.9 ps at FF, on scan shift input ports against the
   tester's 0 ps minimum. Between registers every mode keeps at least 6.9 ps
