@@ -263,8 +263,8 @@ Still open besides the `sdc` item:
   inside the block. The sign-off bench measures 6 cycles at the ports.
 
 Continuous integration (`.ci/run`) works on the grade and passed on a
-clean clone of commit `b5a407c` with an empty `HOME` and no lock beside it
-in 537 s, alone on the host. The
+clean clone of commit `bea7997` with an empty `HOME` and no lock beside it
+in 521 s, alone on the host. The
 design and bench checks of releases 1.0 and 1.1 and their completion unit
 checks moved to `make release-checks`, run before each release.
 
