@@ -97,3 +97,4 @@ ci-flow: grade-flow-ci
 ci: grade-sources
 	$(MAKE) --no-print-directory -j 2 grade-signoff-ci ci-flow
 	$(MAKE) --no-print-directory grade-slice
+	$(MAKE) --no-print-directory grade-phy-answer grade-settings-copy

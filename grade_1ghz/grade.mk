@@ -65,7 +65,7 @@ grade-flow-ci: $(GRADE_BUILD)/sources.done
 # Sign-off
 # ----------------------------------------------------------------------------
 # Function checks that need only the sources
-.PHONY: grade-signoff-ci grade-slice grade-cpl grade-unit-reset grade-core-reset grade-program-order grade-chan-mux grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
+.PHONY: grade-signoff-ci grade-slice grade-cpl grade-unit-reset grade-core-reset grade-program-order grade-chan-mux grade-phy-answer grade-settings-copy grade-early grade-own-checks grade-clock-tree grade-signoff grade-ci
 grade-signoff-ci: $(GRADE_BUILD)/sources.done
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/grade-ci
 
@@ -105,6 +105,16 @@ grade-program-order: $(GRADE_BUILD)/sources.done
 grade-chan-mux: $(GRADE_BUILD)/sources.done
 	DESIGN_JSON=$(GRADE_DESIGN) CHAN_MUX_WORK=$(GRADE_BUILD)/tests/chan_mux tests/chan_mux/run_chan_mux.sh
 
+# PHY words that answer no read strobe, in status and data-out phases
+grade-phy-answer: $(GRADE_BUILD)/sources.done
+	DESIGN_JSON=$(GRADE_DESIGN) PHY_ANSWER_WORK=$(GRADE_BUILD)/tests/phy_answer THREADS=$(THREADS) \
+	    tests/phy_answer/run_phy_answer.sh
+
+# The ready/busy guard and busy timeout under frequent settings copies
+grade-settings-copy: $(GRADE_BUILD)/sources.done
+	DESIGN_JSON=$(GRADE_DESIGN) SETTINGS_COPY_WORK=$(GRADE_BUILD)/tests/settings_copy THREADS=$(THREADS) \
+	    tests/settings_copy/run_settings_copy.sh
+
 # The clock tree check reads the constraints of the folder it runs in, so it
 # runs in the staged tree, which holds a copy of tests/.
 grade-clock-tree: $(GRADE_BUILD)/sources.done
@@ -127,6 +137,8 @@ grade-own-checks: $(GRADE_BUILD)/sources.done
 	$(MAKE) --no-print-directory grade-core-reset || status=1; \
 	$(MAKE) --no-print-directory grade-program-order || status=1; \
 	$(MAKE) --no-print-directory grade-chan-mux || status=1; \
+	$(MAKE) --no-print-directory grade-phy-answer || status=1; \
+	$(MAKE) --no-print-directory grade-settings-copy || status=1; \
 	exit $$status
 
 # The grade from the sources: the release 1.0 floorplan that holds the
