@@ -1,5 +1,5 @@
 # ============================================================================
-# ready_busy.tcl : fixed 60 ps transition on phy_rb_n in one mode
+# ready_busy.tcl : drive model of every input in one mode
 # ============================================================================
 
 set mode     $::env(TIMING_MODE)
@@ -54,26 +54,151 @@ foreach port $ports {
     }
 }
 
-# ----------------------------------------------------------------------------
-# Driving cells as the timer holds them
-# ----------------------------------------------------------------------------
+# ============================================================================
+# Drive model of every input
+# ============================================================================
+# OpenSTA has no query for the driving cell of a port, so the constraints are
+# written back and their environment is read. A line that is not understood
+# fails the check rather than being skipped.
 write_sdc -no_timestamp $work/$mode.sdc
 set written [open $work/$mode.sdc]
 set text [string map [list "\\\n" " "] [read $written]]
 close $written
+if {![regexp -line {^# Environment$} $text]} {
+    error "$mode: written constraints have no environment section"
+}
 
-set driven 0
-foreach command [split $text "\n"] {
-    if {[string match set_driving_cell* $command] && [string match *phy_rb_n* $command]} {
-        puts "$mode: $command"
-        incr driven
+# Port bits by direction
+set directions {}
+foreach port [get_ports *] {
+    dict set directions [get_full_name $port] [get_property $port direction]
+}
+if {![dict size $directions]} { error "$mode: design has no ports" }
+
+# Drive commands by port
+set driving_cell [join {
+    {^set_driving_cell(?:\s+-(rise|fall))?(?:\s+-(min|max))?(?:\s+-library \S+)?}
+    {\s+-lib_cell (\S+)(?:\s+-from_pin \{[^{}]+\})?\s+-pin \{([^{}]+)\}}
+    {\s+-input_transition_rise (\S+)\s+-input_transition_fall (\S+)}
+    {\s+\[get_ports \{([^{}]+)\}\]$}
+} ""]
+set other_model {^(set_drive|set_input_transition)(?:\s+-(rise|fall))?(?:\s+-(min|max))?\s+(\S+)\s+\[get_ports \{([^{}]+)\}\]$}
+
+set cells {}
+set others {}
+set unread {}
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {![regexp {^([a-z_]+)(\s|$)} $line -> command]} {
+        lappend unread $line
+        continue
+    }
+    switch $command {
+        set_driving_cell {
+            if {![regexp $driving_cell $line -> edge side cell pin rise fall name]
+                || ![string is double -strict $rise] || ![string is double -strict $fall]
+                || ![dict exists $directions $name]} {
+                lappend unread $line
+                continue
+            }
+            set edges [expr {$edge eq "" ? {rise fall} : $edge}]
+            set sides [expr {$side eq "" ? {min max} : $side}]
+            foreach edge $edges {
+                foreach side $sides {
+                    dict set cells $name $edge/$side $cell/$pin
+                }
+            }
+        }
+        set_drive -
+        set_input_transition {
+            if {![regexp $other_model $line -> command edge side value name]
+                || ![string is double -strict $value] || ![dict exists $directions $name]} {
+                lappend unread $line
+                continue
+            }
+            dict lappend others $name $command
+        }
     }
 }
-if {!$driven && ![regexp -line {^set_driving_cell } $text]} {
-    error "$mode: written constraints hold no driving cell at all"
+if {[llength $unread]} {
+    foreach line $unread { puts "$mode: unread: $line" }
+    error "$mode: [llength $unread] lines of the written constraints could not be read"
 }
 
-if {$wrong || $driven} {
-    error "$mode: $wrong ready/busy slews not 60 ps, $driven driving cells on phy_rb_n"
+# Bus bits folded into ranges, for the messages below
+proc port_ranges {names} {
+    set ranges {}
+    set buses {}
+    foreach name [lsort -dictionary $names] {
+        if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
+            dict lappend buses $bus $bit
+        } else {
+            lappend ranges $name
+        }
+    }
+    dict for {bus bits} $buses {
+        set runs {}
+        foreach bit [lsort -integer -decreasing $bits] {
+            if {[llength $runs] && $bit == [lindex $runs end 1] - 1} {
+                lset runs end 1 $bit
+            } else {
+                lappend runs [list $bit $bit]
+            }
+        }
+        foreach run $runs {
+            lassign $run high low
+            lappend ranges [expr {$high == $low ? "$bus\[$high\]" : "$bus\[$high:$low\]"}]
+        }
+    }
+    return $ranges
 }
-puts "$mode: [llength $ports] phy_rb_n bits at 60 ps rise and fall, min and max, with no driving cell"
+
+# Expected drive model by port
+# Clock and reset inputs take the buffer as well.
+set buffer BUFx4_ASAP7_75t_R/Y
+set ready_busy [lmap port $ports {get_full_name $port}]
+set undriven {}
+set misdriven {}
+set extra {}
+set doubled {}
+set checked 0
+dict for {name direction} $directions {
+    set driven [expr {$direction eq "input" && $name ni $ready_busy}]
+    set slots [expr {[dict exists $cells $name] ? [dict get $cells $name] : {}}]
+    if {$driven} {
+        incr checked
+        if {[dict size $slots] < 4} {
+            lappend undriven $name
+        } elseif {[lsort -unique [dict values $slots]] ne $buffer} {
+            lappend misdriven "$name ([join [lsort -unique [dict values $slots]] {, }])"
+        }
+    } elseif {[dict size $slots]} {
+        lappend extra $name
+    }
+    if {[dict exists $others $name]} {
+        set models [lsort -unique [dict get $others $name]]
+        if {$driven || $name ni $ready_busy || $models ne "set_input_transition"} {
+            lappend doubled "$name ([join $models {, }])"
+        }
+    }
+}
+
+if {[llength $undriven]} {
+    puts "$mode: no $buffer driving cell on both edges, min and max: [join [port_ranges $undriven]]"
+}
+if {[llength $misdriven]} {
+    puts "$mode: driving cell other than $buffer: [join $misdriven {; }]"
+}
+if {[llength $extra]} {
+    puts "$mode: driving cell where none belongs: [join [port_ranges $extra]]"
+}
+if {[llength $doubled]} {
+    puts "$mode: drive model that does not belong: [join $doubled {; }]"
+}
+if {$wrong || [llength $undriven] || [llength $misdriven] || [llength $extra] || [llength $doubled]} {
+    error "$mode: $wrong ready/busy slews not 60 ps, [llength $undriven] inputs without $buffer,\
+        [llength $misdriven] with another cell, [llength $extra] driving cells where none belongs,\
+        [llength $doubled] ports with a second drive model"
+}
+puts "$mode: [dict size $directions] ports, [expr {$checked + [llength $ports]}] inputs checked,\
+    $checked at $buffer on both edges, min and max, and [llength $ports] phy_rb_n bits at 60 ps with no driving cell"
