@@ -617,13 +617,15 @@ bit 31.
 ==================
 
 Release 2.0, the 1 GHz grade, takes the place of release 1.0 with the same
-LEF outline, pins and pin order and the function of release 1.1. What
-changes for the chip is the core clock (1.000 ns, 30 ps setup uncertainty)
-and the Liberty views, written from the grade's layout at SS and FF in both
-functional modes (``make grade-views``, ``build/1ghz/flow/views/``). The
+LEF outline, pins and pin order and the function of release 1.1, with two of
+its faults mended (specification, section 14.3). What changes for the chip
+is the core clock (1.000 ns, 30 ps setup uncertainty), the Liberty views,
+written from the grade's layout at SS and FF in both functional modes
+(``make grade-views``, ``build/1ghz/flow/views/``), and the value of
+``T_WB``. Its reset value (96) does not cover tWB at 1 GHz, so software
+must write 0070h before the first operation (specification, section 14.4). The
 core insertion is 299.9 ps at SS and the core skew 33.4 ps (run r14). The
-crossing bounds are 1,000 ps. Software should write ``T_WB`` = 0070h at
-1 GHz (specification, section 14.4). The block's workload power is 87.0 mW
+crossing bounds are 1,000 ps. The block's workload power is 87.0 mW
 at TT (estimate). Each ``scan_out`` port is low outside scan mode, because
 the grade drives it through an AND with ``scan_mode``. The grade is not
 signed off: runs r14 and r16 ended SIGNOFF OPEN on the ready/busy item

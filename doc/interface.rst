@@ -214,8 +214,8 @@ Bit    Meaning
 =====  ===============================================================
 
 The byte of each outcome is given in section 11. A status byte is read through
-``STATUS_SELECT`` and ``STATUS_BYTE``, and it stays as written until its slot
-is used by a later vector.
+``STATUS_SELECT`` and ``STATUS_BYTE``, and it stays as written until the same
+page of a later vector in its slot completes.
 
 
 7 Codec streams
@@ -376,7 +376,8 @@ Status            Command 70h, BUS_WAIT idle, 1 read
 ================  ===========================================================
 
 Idle cycles may fall between the command and address cycles of a phase, and at
-least ``BUS_WAIT`` idle cycles come before the first data in or read cycle. The
+least ``BUS_WAIT`` idle cycles come before the first data in or read cycle. A
+phase begins with one idle cycle in which its chip enable is already low. The
 514 data in or read cycles of a sector follow one another without a gap.
 
 The address bytes are sent low byte first. The 5-cycle address is column bits
@@ -401,9 +402,11 @@ in order, each in a cycle with ``phy_dq_in_valid`` high, at any latency, and
 the phase ends after the last one has returned. The block computes the CRC over
 the 1024 data bytes as received, compares it with the last two words, and
 descrambles the data words. The PHY must return all requested words and no
-others. A word returned while none is outstanding is ignored. The PHY is
-reset with the channel: when ``rst_chan_n`` is asserted it drops every word
-still due from earlier read cycles and returns none of them afterwards.
+others. Each word returned answers the oldest unanswered read cycle of an
+earlier channel cycle, and a word for which no such read cycle is left is
+ignored. The PHY is reset with the channel: when ``rst_chan_n`` is asserted it
+drops every word still due from earlier read cycles and returns none of them
+afterwards.
 
 The scrambler mask sequence of a sector starts from the seed, and each next
 mask is the state of a 16-bit LFSR after 16 single steps from the one before. A
@@ -440,8 +443,9 @@ Erase      Erase command, busy, status
 Each die runs its operations one at a time, in order (section 10). Phases of
 different dies interleave on the bus.
 
-``phy_rb_n`` is asynchronous and is synchronized on the core clock. An
-operation starts on a die only while its ready/busy input shows ready. After a
+``phy_rb_n`` is asynchronous and is synchronized on the core clock.
+Ready/busy must stay low for at least two core cycles to be seen. An operation
+starts on a die only while its ready/busy input shows ready. After a
 phase that ends with 30h, 10h or D0h, the block ignores ready/busy until it has
 seen it low since the phase was issued, or until the guard has passed, counted
 from the time the end of the phase is known in the core. It then waits for
@@ -526,8 +530,8 @@ Address     Name                 Access  Reset         Fields
 00h         ``ID``               RO      4E46_0210h    [31:16] 4E46h, [15:8] version 02h, [7:0] ``NUM_DIES``
 04h         ``CONTROL``          RW      0000_0003h    [3:0] sectors per page minus one, [8] write protect (1 drives ``phy_wp_n`` low)
 08h         ``DIE_RATE``         RW      0000_0000h    [15:0] bit d set runs die d at the compatibility rate
-0Ch         ``T_WB``             RW      0000_0060h    [15:0] ready/busy guard after 30h, 10h and D0h, in core cycles (minimum)
-10h         ``BUSY_TIMEOUT``     RW      00FF_FFFFh    [23:0] busy timeout, in core cycles (minimum)
+0Ch         ``T_WB``             RW      0000_0060h    [15:0] ready/busy guard after 30h, 10h and D0h, in core cycles (minimum), which must be at least the dies' tWB
+10h         ``BUSY_TIMEOUT``     RW      00FF_FFFFh    [23:0] busy timeout, in core cycles (minimum), which must exceed 1.25 x ``T_WB`` + 6
 14h         ``BUS_WAIT``         RW      0000_0080h    [7:0] idle channel cycles before data in, data out and status read
 18h         ``STATUS_SELECT``    RW      0000_0000h    [3:0] slot, [9:4] page
 1Ch         ``STATUS_BYTE``      RO      core          [7:0] status byte of the selected page
@@ -555,7 +559,8 @@ version is 02h, and in release 1.0 it reads 0.
 
 The die counters are 16 bits wide and saturate. A count covers each page status
 recorded for die d, invalid pages included. The counters of dies ``NUM_DIES``
-and above read 0, and ``DIE_RATE`` bits above ``NUM_DIES`` - 1 have no effect.
+and above read 0, and ``DIE_RATE`` bits above ``NUM_DIES`` - 1 have no effect
+and read back as written.
 The two halves of one counter register are read in different core cycles, and a
 read taken during traffic can show them one update apart.
 
@@ -590,6 +595,13 @@ Sectors per page     Pages whose operation starts after the copy. A running page
 ``BUS_WAIT``         Phases issued after the copy
 Write protect        ``phy_wp_n``, a few channel cycles after the copy
 ===================  ==============================================================
+
+The guards and timeouts of all dies run on shared ticks (section 13), so a
+copy changes the tick under every guard and timeout that is running. Such a
+guard or timeout ends between the lower bound of the smaller value, old or new,
+and the upper bound of the larger. The rule for ``BUSY_TIMEOUT`` in section 9.2
+must hold for each pair of old and new values that a running guard and its
+timeout can see.
 
 
 10 Ordering
@@ -700,7 +712,7 @@ failed page counter of its die.
        sector of the page
      - A1h, or B1h with a CRC mismatch
      - Fails
-     - [93] with a CRC mismatch
+     - [93] and ``DIE_COUNT_B`` [15:0] with a CRC mismatch
    * - Busy timeout
      - ``BUSY_TIMEOUT`` core cycles without ready
      - 85h
@@ -737,10 +749,15 @@ after the second rising edge that follows the fall of the reset input (the
 third, if the first synchronizer stage resolves late), and the domain's logic
 clears at the next edge. A transfer can therefore still complete at the first
 two edges after the input falls, and its content is then lost with the reset.
-No transfer completes after the ports have closed. The ports can transfer again
-from the third edge after the reset input rises, and an access offered in the
-first cycle after the reset ends is served from then on. The core ports also
-wait for the settings copy and the codec flush.
+No transfer completes after the ports have closed. The register port can
+transfer again from the third edge after the reset input rises. In the core
+domain the synchronizer output rises after the second edge, the registered
+reset copy of each unit after the third and the ready flags of
+``ldpc_wr_ready`` and ``ldpc_res_ready`` after the fourth, so these two ports
+first allow a transfer at the fifth edge after ``rst_core_n`` rises. The other
+core ports also wait for the settings copy and the codec flush. An access
+offered in the first cycle after a reset ends is served once its port is
+open.
 
 The effect of each reset alone at the ports is given below.
 
@@ -790,8 +807,9 @@ The effect of each reset alone at the ports is given below.
      - No change
    * - ``phy_ce_n``, ``phy_cle``, ``phy_ale``, ``phy_we``, ``phy_re``,
        ``phy_dq_oe``
-     - The phase on the bus is cut short within a few channel cycles. The bus
-       then stays idle until the core issues again.
+     - The phase on the bus is cut short within 5 core cycles and 4 channel
+       cycles after the reset input falls. The bus then stays idle until the
+       core issues again.
      - Chip enables high and the other outputs idle from the closing
        edge until the core issues again after the reset.
      - No change

@@ -1523,8 +1523,7 @@ cause of a failing class of section 14.2.
    section 12.1 of the interface specification gives (row G4). The
    synchronizer drives only these gates and eight registered copies, one for
    each core unit and crossing side, which reset the logic one edge later.
-   Synthesis keeps the copies apart. The flow places the synchronizer beside
-   the north-edge pins.
+   Synthesis keeps the copies apart.
 
 7. Each side of the two crossing FIFOs restarts after the chip reset (row
    G10). The channel clock is stopped under the chip reset, so at power-on
@@ -1564,10 +1563,31 @@ channel edges after both resets end. A cover run reaches both sides open
 with a word in the FIFO. With the restart held off, the same model finds a
 side open against the frozen channel values. The model drives the FIFO's core side from the
 synchronizer output directly, without the registered unit copy of item 6,
-which gives that side one edge more of reset. After a core reset the ports
-open one edge later than in release 1.1, which the interface specification
-allows, because the core ports wait for the settings copy and the codec flush
-in any case.
+which gives that side one edge more of reset. After a core reset
+``ldpc_wr_ready`` and ``ldpc_res_ready`` first allow a transfer two edges later
+than in release 1.1, one edge for the registered unit copy and one for the
+registered ready of the slice (interface specification, section 12.1). Nothing
+is lost by this, because the words and results taken before the codec flush is
+complete are discarded, and the other core ports wait for the settings copy and
+the flush.
+
+The grade's RTL also mends two faults of releases 1.0 and 1.1, which keep
+their released RTL:
+
+* The channel sequencer takes a returned word only as the answer to a read
+  strobe of an earlier channel cycle (interface specification, section 8.3).
+  The released sequencer takes every word in the read and drain steps of a
+  phase. A status phase can then take a word that answers no strobe as its
+  status, and an early word ends the phase before the requested word has
+  returned.
+* A settings copy no longer restarts the shared guard and timeout tick
+  counters. It only cuts a count that exceeds the new period, so that a
+  busy wait that starts after the copy keeps the new value's bounds and one
+  that is running ends within the bounds of the old and new values
+  (interface specification, section 9.3). In the released RTL each copy
+  restarts both counters, so copies more often than one tick period hold
+  back every running guard and timeout. At the reset value of
+  ``BUSY_TIMEOUT`` the timeout tick is about 1 ms.
 
 14.4 Implementation and results
 -------------------------------
@@ -1599,10 +1619,13 @@ Static IR drop, VDD                    1.27%
 Workload power, TT                     87.0 mW (estimate)
 =====================================  ==========================
 
-At 1 GHz the reset value of ``T_WB`` (96) gives a guard of 100 to 124 ns,
-which ends after tWB only by the result crossing latency. Software should
-write 112 (0070h), which gives 116 to 144 ns. The reset value stays 96,
-because the bench of release 1.1 reads it (review row G8).
+At 1 GHz the reset value of ``T_WB`` (96) no longer covers tWB (100 ns,
+100 core cycles), as section 2.2 requires, because the interface guarantees a
+guard of only ``T_WB`` core cycles. The guard that the tick counters give
+lasts 100 to 124 ns, which ends after tWB only by the result crossing latency.
+Software must write 112 (0070h), which gives 116 to 144 ns. The reset value
+stays 96, because the bench of release 1.1 reads it at power-up in every run
+(review row G8), and this is an open item of the grade.
 
 14.5 Grade checks
 -----------------
@@ -1643,6 +1666,20 @@ adds. The four-state check runs on the final netlist as well as the RTL.
      - Never both enables on, every high phase of ``clk_chan`` a whole high
        phase of one PHY clock, no low phase under 625 ps (proven), and a
        switch each way reached
+   * - PHY words (``tests/phy_answer``), RTL
+     - A status phase with a second word after the requested one, a status
+       phase with a word before its read strobe (PHY latency 2 and 8), and a
+       data-out phase with a word before its first read strobe
+     - Status 80h from the requested word, chip enable low until that word
+       has returned, the sector read without a CRC error
+   * - Settings copies (``tests/settings_copy``), RTL
+     - ``BUS_WAIT`` written again every 30 to 50 ns through a guard of
+       ``T_WB`` = 400, and every 300 to 600 ns through a busy timeout of
+       ``BUSY_TIMEOUT`` = 16,000, two seeds
+     - Guard of 400 to 538 core cycles and timeout of 16,000 to 17,042 core
+       cycles at the ports, which are the bounds of the interface
+       specification, section 13, with 32 and 24 core cycles allowed for the
+       path to the ports
    * - Rate switch, ``core_mid`` run (``tests/switch``)
      - Core resets inside switches 1 and 15
      - As the other rate switch runs

@@ -42,11 +42,18 @@ under release 1.0 below.
 
 ## Release 2.0: the 1 GHz grade
 
-The grade has the function of release 1.1 (`ID` version 02h) and closes at a
-1.000 ns core period with 30 ps of setup uncertainty in every mode at SS and
-FF. Its outline, ports, pin shapes and pin order are those of release 1.0, so
-it takes the same place on the chip, and only its Liberty views and core
-clock differ. Every north-edge stream passes a registered two-entry slice,
+The grade has the function of release 1.1 (`ID` version 02h), with two of
+its faults mended (below), and closes at a 1.000 ns core period with 30 ps
+of setup uncertainty in every mode at SS and FF. Its outline, ports, pin
+shapes and pin order are those of release 1.0, so it takes the same place on
+the chip. For the chip it differs in its Liberty views, its core clock and
+the value of `T_WB`: the reset value 96 (0060h) does not cover tWB at 1 GHz,
+so software must write 0070h (112) before the first operation.
+The grade's RTL takes a PHY word only as the answer to a read strobe of an
+earlier channel cycle, so a status phase takes exactly its one word, and a
+settings copy no longer restarts the shared guard and timeout ticks
+(specification, section 14.3). `tests/phy_answer` and `tests/settings_copy`
+show both faults on the RTL of release 1.1 and pass on the grade's. Every north-edge stream passes a registered two-entry slice,
 the core reset synchronizer closes the ports through one gate and resets each
 unit through a registered copy of its own, and the result tag check compares
 with a registered copy of the waiting sector (specification, section 14).
@@ -102,9 +109,17 @@ same figures and their own checks passing.
 | Reset, four-state | no control output unknown | RTL and final netlist pass | RTL only | met |
 | Size | about 50,000 placed cells, 13 macros | 47,973 placed cells, 13 macros | 44,177 | as built |
 | Die area | at most 18,600 um2 | 18,581 um2 | 18,581 um2 | met |
+| `T_WB` reset value | covers tWB (100 ns) | 96 core cycles (0060h) against 100 at 1.000 ns; software must write 0070h | 96 cycles, 112.9 ns at 1.176 ns | open (miss) |
 
-Still open in the grade besides the `sdc` item, each listed in
-`signoff/pending`:
+Still open in the grade besides the `sdc` item:
+
+* The reset value of `T_WB`, 96 (0060h), does not cover tWB (100 ns) at
+  1 GHz, where tWB is 100 core cycles and the interface guarantees a guard
+  of only `T_WB` cycles (specification, section 2.2). Software must write
+  0070h (112). The reset value stays 96, because the grade's bench is the
+  locked bench of release 1.1, which reads 96 at power-up in every run.
+
+Each item below is listed in `signoff/pending`:
 
 * The rate switch simulation's `core` run plans its second reset in switch
   30, and the grade's run shows 29 switches, so that reset is never asserted
@@ -185,6 +200,16 @@ sdc`. Every figure below comes from r07.
 
 Still open in release 1.1 besides the `sdc` item:
 
+* Release 1.1 keeps two faults of release 1.0, which the grade mends
+  (specification, section 14.3). A PHY word that answers no read strobe is
+  taken in a status or data-out phase, also as the page status, and a status
+  phase ends on an early word before its requested word has returned. Every
+  settings copy restarts the shared guard and timeout ticks, so settings
+  writes more often than one tick period hold back the ready/busy guard and
+  the busy timeout (about 1 ms a tick at the reset value of `BUSY_TIMEOUT`).
+  `tests/phy_answer` and `tests/settings_copy` fail on the RTL of both
+  releases.
+
 * The worst functional setup path lost 15.5 ps against r05. The mismatch
   flag's synchronous reset added a load to the core reset synchronizer, whose
   path to `cpl_valid` is the worst of the block in both releases.
@@ -249,6 +274,8 @@ estimates.
 
 Still open besides the `sdc` item:
 
+* A PHY word that answers no read strobe is taken, and every settings copy
+  restarts the guard and timeout ticks, as described under release 1.1.
 * The bench time depends on the host. The twelve runs took 19.5 s together
   in run r06 (commit `bb36d68`, [runs/r06_new_host.rst](runs/r06_new_host.rst)),
   under the 40 s that the sign-off command notes, but the same bench took
@@ -278,7 +305,7 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | Command | Result |
 |---|---|
 | `.ci/run` | the test command of continuous integration, which runs `make ci` |
-| `make ci` | on the grade: lock, design, bench, mutants and coverage beside the flow through global placement with its floorplan and scan checks, then `signoff run --early` on the placed database and the stream slice test |
+| `make ci` | on the grade: lock, design, bench, mutants and coverage beside the flow through global placement with its floorplan and scan checks, then `signoff run --early` on the placed database, the stream slice test and the PHY word and settings copy tests |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | the Murphi models and the reference model's self-test (outside CI) |
 | `make synth` ... `make finish` | one flow stage each: synth, floorplan, place, repair, dplace, cts, route, eco, finish |
@@ -294,10 +321,12 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | `make grade-sources` | the grade's staged tree in `build/1ghz/src`: release 1.1 sources, `grade_1ghz/rtl.patch`, the grade's constraint and flow files |
 | `make grade-synth` ... `make grade-views` | the grade's flow stages, run by the released flow rules in the staged tree |
 | `make grade-signoff` | the grade from the sources: the release 1.0 floorplan for the frozen pins, the grade's flow to GDS and views, its whole sign-off run, then `make grade-own-checks` |
-| `make grade-own-checks` | rate switch, four-state reset (RTL and final netlist), scan shift, SLVT share, ready/busy, clock tree, completion unit, stream slice, crossing restart model, core reset, program order and channel clock mux checks on the grade |
+| `make grade-own-checks` | rate switch, four-state reset (RTL and final netlist), scan shift, SLVT share, ready/busy, clock tree, completion unit, stream slice, crossing restart model, core reset, program order, channel clock mux, PHY word and settings copy checks on the grade |
 | `make grade-unit-reset` | the bounded model of a crossing FIFO and its reset synchronizers from any start state |
 | `make grade-core-reset` | a core reset alone with phase results waiting in the result crossing, on the grade's RTL |
 | `make grade-program-order` | two programs of one die in both program buffers, with the held program words released at 48 swept offsets, on the grade's RTL |
+| `make grade-phy-answer` | status and data-out phases with PHY words that answer no read strobe, on the grade's RTL |
+| `make grade-settings-copy` | the ready/busy guard and the busy timeout with settings copies every few tens or hundreds of nanoseconds, on the grade's RTL |
 | `make grade-chan-mux` | a proof of the channel clock mux's phases at the PHY clock periods, on the design and on the surviving slow-side wait mutant, with a copy that lacks the fast-side wait, which must fail |
 | `make release-checks` | the design and bench checks of releases 1.0 and 1.1 and their completion unit checks, run before each release instead of in CI |
 
