@@ -37,18 +37,18 @@ sdc  = ["$source/constraints/scan_shift.sdc"]
 # Crossing FIFO pointers
 # ----------------------------------------------------------------------------
 # Synthesis merges the top bit of a binary pointer with the Gray pointer's
-# where both clear alike. In the grade's netlist that holds for the
-# descriptor FIFO's read pointer alone, so only that binary pointer is
-# listed beside the Gray pointers.
+# where both clear alike. In the grade's netlist the merged top bit of the
+# descriptor FIFO's read pointer keeps the Gray name, so no binary pointer
+# is listed. A name that matches no crossing fails the check.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_desc_fifo.write_gray_q", "u_desc_fifo.read_gray_q", "u_desc_fifo.read_binary_q",
+from   = ["u_desc_fifo.write_gray_q", "u_desc_fifo.read_gray_q",
           "u_desc_fifo.write_request_q", "u_desc_fifo.write_acknowledge_q",
           "u_desc_fifo.read_request_q", "u_desc_fifo.read_acknowledge_q",
           "u_result_fifo.write_gray_q", "u_result_fifo.read_gray_q",
           "u_result_fifo.write_request_q", "u_result_fifo.write_acknowledge_q",
           "u_result_fifo.read_request_q", "u_result_fifo.read_acknowledge_q"]
-reason = "Gray pointers and the unit reset request and acknowledge of the two crossings; the top bit of the descriptor read pointer is the Gray pointer's top bit, which synthesis merges"
+reason = "Gray pointers and the unit reset request and acknowledge of the two crossings; synthesis merges the top bit of the descriptor read pointer into the Gray pointer's top bit"
 
 
 # ----------------------------------------------------------------------------
