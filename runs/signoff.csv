@@ -31,16 +31,16 @@ downham_nfc-eco,timed_endpoints,58363
 downham_nfc-eco,wire_length_um,265168
 downham_nfc_1ghz,bench_bus_fill_pct,100
 downham_nfc_1ghz,bench_cpl_latency_cycles,6
-downham_nfc_1ghz,cell_area_um2,6977.65
+downham_nfc_1ghz,cell_area_um2,6970.45
 downham_nfc_1ghz,core_area_um2,17657
 downham_nfc_1ghz,die_area_um2,18580.8
 downham_nfc_1ghz,excepted_endpoints,938
 downham_nfc_1ghz,exceptions,43
-downham_nfc_1ghz,hold_slack_ns,0.003917
+downham_nfc_1ghz,hold_slack_ns,0.004512
 downham_nfc_1ghz,max_delays_ns,5.25
 downham_nfc_1ghz,period_ns,1
-downham_nfc_1ghz,power_mw,86.9778
-downham_nfc_1ghz,setup_slack_ns,0.010102
-downham_nfc_1ghz,synth_cells,40016
-downham_nfc_1ghz,timed_endpoints,62314
-downham_nfc_1ghz,wire_length_um,283717
+downham_nfc_1ghz,power_mw,87.0611
+downham_nfc_1ghz,setup_slack_ns,0.004872
+downham_nfc_1ghz,synth_cells,40193
+downham_nfc_1ghz,timed_endpoints,62321
+downham_nfc_1ghz,wire_length_um,278705
