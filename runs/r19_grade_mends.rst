@@ -114,7 +114,11 @@ switch's plain, ``core_mid`` and ``chan`` runs passed on RTL and netlist.
 The completion unit's ``order``, ``errors``, ``reset_all`` and
 ``reset_chan_unit`` runs gave latency 3 cycles and a record gap of 1 cycle,
 and the seeded ``reset_chan`` runs gave back-to-back records in 13 of 15
-seeds (19 cases). The two listed runs failed as before:
+seeds (19 cases). The core reset, program order (closest 635 core cycles),
+channel clock mux, PHY word and settings copy tests passed. The crossing
+restart model stopped at its 600 s time-out at step 50 of 55, with 19
+processes on the 15 cores, so it counts as failed in this run. The two
+listed runs failed as before:
 
 .. code-block:: text
 
@@ -158,4 +162,10 @@ What failed or went unchecked
 * Core skew rose from 33.4 to 51.2 ps and core insertion from 299.9 to
   317.5 ps, within the limits of 80 and 350 ps. Hold between registers in
   scan shift fell to 4.5 ps at FF, against 6.9 ps in r16.
-* The release bars were not run on this build.
+* The crossing restart model timed out under load, as above.
+
+A whole ``signoff run ... --record -j 8`` on r19's build at ``30de7c9``
+ended ``SIGNOFF OPEN downham_nfc_1ghz (not signed off): 28 passed; open:
+sdc`` (``record`` is not judged in a recording run) and wrote the grade's
+rows of ``runs/signoff.csv``: setup +4.9 ps, hold +4.5 ps, 40,193
+synthesized cells, 62,321 timed endpoints, 87.1 mW.
