@@ -624,20 +624,19 @@ written from the grade's layout at SS and FF in both functional modes
 (``make grade-views``, ``build/1ghz/flow/views/``), and the value of
 ``T_WB``. Its reset value (96) does not cover tWB at 1 GHz, so software
 must write 0070h before the first operation (specification, section 14.4). The
-core insertion is 299.9 ps at SS and the core skew 33.4 ps (run r14). The
-crossing bounds are 1,000 ps. The block's workload power is 87.0 mW
+core insertion is 317.5 ps at SS and the core skew 51.2 ps (run r19). The
+crossing bounds are 1,000 ps. The block's workload power is 87.1 mW
 at TT (estimate). Each ``scan_out`` port is low outside scan mode, because
 the grade drives it through an AND with ``scan_mode``. The grade is not
-signed off: runs r14 and r16 ended SIGNOFF OPEN on the ready/busy item
-alone, and two runs of its own checks fail as listed in their records.
+signed off: run r20 ended SIGNOFF OPEN on the ready/busy item alone, and
+two runs of its own checks fail as listed in its record.
 
-Hold at FF leaves at least 6.9 ps between registers inside the grade in
-every mode, which covers the few picoseconds that hold inside a block can
-lose when the chip is timed flat. The smallest hold slack, 3.9 ps, is on
-input ports in scan shift (``ldpc_wr_tag``, ``reg_wdata`` and ``cmd_data``
-into their first registers), against the tester's 0 ps minimum input delay
-(section 9). These figures come from r16's database, timed at FF with one
-corner loaded as sign-off does.
+Hold at FF leaves 8.1 ps in the functional modes and 4.5 ps in scan shift,
+between two registers on ``clk_scan`` (``u_regs.core_wdata[27]`` to
+``u_bridge.data_q[27]``). Hold inside a block can read a few picoseconds
+worse when the chip is timed flat, so the chip must check scan shift hold in
+its own flat timing. These figures come from sign-off's timing of the grade's
+final database (run r19), one corner at a time.
 
 
 13 Known limitations

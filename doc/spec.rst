@@ -1606,17 +1606,18 @@ pin's access point (DRT-1231). Moving the core reset synchronizer beside the
 north-edge pins was tried and dropped, because its output then drives the
 unit copies across the block (-10.6 ps against -1.2 ps at placement).
 
-The release run r14 gave these figures, the same as the earlier run r13.
+The release run r20 gave these figures, the same as run r19 on the same
+sources.
 
 =====================================  ==========================
-Figure                                 Run r14
+Figure                                 Run r20
 =====================================  ==========================
-Setup at SS, functional / scan shift   +10.1 / +468.4 ps
-Hold at FF, functional / scan shift    +6.9 / +3.9 ps
-Core skew and insertion, SS            33.4 ps, 299.9 ps
-Placed cells, SLVT share               47,973, 15.60%
-Static IR drop, VDD                    1.27%
-Workload power, TT                     87.0 mW (estimate)
+Setup at SS, functional / scan shift   +4.9 / +473.3 ps
+Hold at FF, functional / scan shift    +8.1 / +4.5 ps
+Core skew and insertion, SS            51.2 ps, 317.5 ps
+Placed cells, SLVT share               48,215, 14.93%
+Static IR drop, VDD                    1.34%
+Workload power, TT                     87.1 mW (estimate)
 =====================================  ==========================
 
 At 1 GHz the reset value of ``T_WB`` (96) no longer covers tWB (100 ns,

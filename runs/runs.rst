@@ -2,7 +2,7 @@
 Run table
 =============
 
-Every flow run that decided something is listed below, newest last. Runs r08 to r11, r13, r14, r16 and r18 are of the 1 GHz grade, and r12, r15 and r17 rebuilt releases 1.0 and 1.1. Slack
+Every flow run that decided something is listed below, newest last. Runs r08 to r11, r13, r14, r16 and r18 to r20 are of the 1 GHz grade, and r12, r15 and r17 rebuilt releases 1.0 and 1.1. Slack
 is the worst of the two functional modes at SS unless the record says otherwise.
 Hold is at the corner named. A dash marks a figure that the stage reached does
 not give.
@@ -28,4 +28,6 @@ r15    7b63f1a  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0  
 r16    eb66189  sign-off (OPEN)   +10.1     0          +3.9 (FF)   0         0      17,657 (66.0%)  r16_grade_release.rst
 r17    eb2a911  sign-off (OPEN)   +41.9     0          +5.6 (FF)   0         0      17,657 (62.3%)  r17_release_rebuild.rst
 r18    07e4829  sign-off (OPEN)   +10.1     0          +3.9 (FF)   0         0      17,657 (66.0%)  r18_grade_release.rst
+r19    1b4a058  sign-off (FAIL)   +4.9      0          +4.5 (FF)   0         0      17,657 (65.9%)  r19_grade_mends.rst
+r20    30de7c9  sign-off (OPEN)   +4.9      0          +4.5 (FF)   0         0      17,657 (65.9%)  r20_grade_release.rst
 =====  =======  ================  ========  =========  ==========  ========  =====  ==============  ===============================

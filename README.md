@@ -14,7 +14,7 @@ release 1.0. Release 2.0 is the 1 GHz core grade: the function of release
 1.1 in the same outline and pins, about 48,000 placed cells, closed at a
 1.000 ns core period.
 
-![Routed block of the 1 GHz grade, runs r13, r14 and r16 (the same layout)](runs/layout_1ghz.png)
+![Routed block of the 1 GHz grade, runs r19 and r20 (the same layout)](runs/layout_1ghz.png)
 
 The design is specified in [doc/spec.rst](doc/spec.rst) (section 14 for the
 grade), its ports and registers in [doc/interface.rst](doc/interface.rst),
@@ -61,53 +61,42 @@ After the chip reset both sides of each crossing restart, the channel
 sequencer loads only written descriptors, and each `scan_out` port is gated
 with `scan_mode`, so that the four-state reset check passes on the final
 netlist (review row G10).
-Its latest release run is r18 ([runs/r18_grade_release.rst](runs/r18_grade_release.rst)),
-`make grade-signoff` in a clean clone of `07e4829` with an empty `build/`,
+Its latest release run is r20 ([runs/r20_grade_release.rst](runs/r20_grade_release.rst)),
+`make grade-signoff` in a clean clone of `30de7c9` with an empty `build/`,
 which ran from the release 1.0 floorplan through the grade's flow, the
-whole sign-off run and the own checks without a stop in 108 minutes, and
-gave every figure and worst path of r16
-([runs/r16_grade_release.rst](runs/r16_grade_release.rst)). Run r16 was the
-same target on `eb66189` on a new machine, in 100 minutes. Its figures,
-worst paths and layout equal those of r14
-([runs/r14_grade_release.rst](runs/r14_grade_release.rst)) on `7b63f1a`,
-whose grade sources are the same. It ended
+whole sign-off run and the own checks. It ended
 `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc`, with
-`frozen`, `equiv`, `rtl`, `crossings` and `slack` passing, and the release
-bars ended `SIGNOFF FAIL` on the `sdc` item alone. The make target ended
-with an error, because two runs of the own checks fail (listed below). The
-layout and figures are those of the earlier run r13
-([runs/r13_grade_release.rst](runs/r13_grade_release.rst)), which had pulled
-in a crossing entry between its flow and its sign-off run. Releases 1.0 and
-1.1 were rebuilt from a clean clone in run r12
-([runs/r12_release_rebuild.rst](runs/r12_release_rebuild.rst)) by `make
-signoff` and `make eco-signoff`, with the figures of r05 and r07, and again
-from `7b63f1a` in run r15
-([runs/r15_release_rebuild.rst](runs/r15_release_rebuild.rst)) and from
-`eb2a911` on the machine of r16 in run r17
-([runs/r17_release_rebuild.rst](runs/r17_release_rebuild.rst)), with the
-same figures and their own checks passing.
+`frozen`, `equiv`, `rtl`, `crossings` and `slack` passing. The make target
+ended with an error, because two runs of the own checks fail (listed
+below). Its layout and figures equal those of run r19
+([runs/r19_grade_mends.rst](runs/r19_grade_mends.rst)), which laid out the
+same RTL, constraints and flow from `1b4a058`. Releases 1.0 and 1.1 were
+last rebuilt from a clean clone of `eb2a911` in run r17
+([runs/r17_release_rebuild.rst](runs/r17_release_rebuild.rst)) by `make
+signoff` and `make eco-signoff`, with the figures of r05 and r07 and their
+own checks passing. No later commit changes their sources.
 
-| Target | Limit | Grade (r16, r18) | Release 1.1 (r07) | State |
+| Target | Limit | Grade (r19, r20) | Release 1.1 (r07) | State |
 |---|---|---|---|---|
-| Setup at SS, functional / scan shift | 0 ps at 1.000 ns core | +10.1 / +468.4 ps | +26.4 / +454.9 ps at 1.176 ns | met |
-| Hold at FF, functional / scan shift | 0 ps | +6.9 / +3.9 ps | +7.3 / +6.8 ps | met |
-| Skew, core / channel / register (SS) | 80 ps | 33.4 / 29.6 / 20.8 ps | 29.0 / 23.9 / 18.8 ps | met |
-| Skew of `clk_scan` in scan shift, SS / FF | 80 ps | 43.7 / 45.1 ps | 29.0 / 35.4 ps | met |
-| Core insertion (SS) | 350 ps | 299.9 ps | 293.1 ps | met |
-| Channel insertion (SS), both rates | 380 ps | 219.6 / 219.4 ps | 217.4 ps | met |
+| Setup at SS, functional / scan shift | 0 ps at 1.000 ns core | +4.9 / +473.3 ps | +26.4 / +454.9 ps at 1.176 ns | met |
+| Hold at FF, functional / scan shift | 0 ps | +8.1 / +4.5 ps | +7.3 / +6.8 ps | met |
+| Skew, core / channel / register (SS) | 80 ps | 51.2 / 25.9 / 19.3 ps | 29.0 / 23.9 / 18.8 ps | met |
+| Skew of `clk_scan` in scan shift, SS / FF | 80 ps | 51.2 / 57.4 ps | 29.0 / 35.4 ps | met |
+| Core insertion (SS) | 350 ps | 317.5 ps | 293.1 ps | met |
+| Channel insertion (SS), both rates | 380 ps | 218.5 / 218.7 ps | 217.4 ps | met |
 | Port budgets | 590 ps core streams, 440 ps / 1.05 ns PHY, 4.5 ns register | in every SDC, timed in the slack items | same | met |
-| SLVT share | 25% | 15.60% | 13.98% | met |
-| Static IR drop, VDD | 2% | 1.27% | 1.46% | met |
-| Power, workload at TT | none | 87.0 mW (estimate) | 78.6 mW | |
+| SLVT share | 25% | 14.93% | 13.98% | met |
+| Static IR drop, VDD | 2% | 1.34% | 1.46% | met |
+| Power, workload at TT | none | 87.1 mW (estimate) | 78.6 mW | |
 | Ports, pins, pin order, outline | those of release 1.0 | unchanged (`frozen`) | unchanged | met |
 | Layout against the grade's synthesis and RTL | proved equal | `equiv` and `rtl` pass | | met |
 | Bench on RTL and netlists, coverage, mutants | every run; 90%; 85% and 70% | pass; 97.9% and 96.1%; 93.3% and 85% | pass | met |
 | Bus fill in data phases | 100% | 100% (`+test=workload`) | 100% | met |
-| Completion latency, record gap | 5 cycles, 1 cycle | 3 cycles, 1 cycle (four runs, and reset_chan under seeds 2 to 16, 23 cases in 12 seeds); the reset_chan run fails | 3, 1 | open (test) |
-| Rate switch, RTL and netlist | no phase under 625 ps, no lost sector | 625 ps over 102,201 phases and 29 switches, none lost; core_mid passes; the core run fails (second reset never asserted) | 625 ps, none lost | open (test) |
-| Scan shift through every chain | every chain shifts | 8 chains (1,281 x 5, 1,277, 572, 193), pass | 8 chains | met |
+| Completion latency, record gap | 5 cycles, 1 cycle | 3 cycles, 1 cycle (four runs, and reset_chan under seeds 2 to 16, 19 cases in 13 seeds); the reset_chan run fails | 3, 1 | open (test) |
+| Rate switch, RTL and netlist | no phase under 625 ps, no lost sector | 625 ps over 102,168 phases and 29 switches, none lost; core_mid passes; the core run fails (second reset never asserted) | 625 ps, none lost | open (test) |
+| Scan shift through every chain | every chain shifts | 8 chains (1,281 x 5, 1,277, 573, 193), pass | 8 chains | met |
 | Reset, four-state | no control output unknown | RTL and final netlist pass | RTL only | met |
-| Size | about 50,000 placed cells, 13 macros | 47,973 placed cells, 13 macros | 44,177 | as built |
+| Size | about 50,000 placed cells, 13 macros | 48,215 placed cells, 13 macros | 44,177 | as built |
 | Die area | at most 18,600 um2 | 18,581 um2 | 18,581 um2 | met |
 | `T_WB` reset value | covers tWB (100 ns) | 96 core cycles (0060h) against 100 at 1.000 ns; software must write 0070h | 96 cycles, 112.9 ns at 1.176 ns | open (miss) |
 
@@ -137,7 +126,7 @@ Each item below is listed in `signoff/pending`:
   points of the traffic (probe in the r14 record). Run at 1.176 ns, the
   grade's RTL gives 2 cases and passes, and release 1.1's RTL at 1.000 ns
   gives 1. The same test under seeds 2 to 16 passes on the grade's RTL in
-  r16 and r18, with 23 such cases at a gap of 1 cycle in 12 of the 15 seeds.
+  r19 and r20, with 19 such cases at a gap of 1 cycle in 13 of the 15 seeds.
 * The reset copy mutant (`scan_mode` inverted in a registered core reset
   copy) survives the bench. `tests/core_reset` catches it inside the result
   crossing, and no port check shows it.
@@ -153,15 +142,17 @@ Each item below is listed in `signoff/pending`:
   does (no overlap, whole high phases, low phases of at least 625 ps). It
   only starts the slow branch earlier, which the interface leaves open. The
   proof fails on a copy without the fast-side wait.
-* The release bars on the r14 and r16 builds ended `SIGNOFF FAIL
+* The release bars on the layout of r19 and r20 ended `SIGNOFF FAIL
   downham_nfc_1ghz (not signed off): 29 passed; failed: sdc`, on the same
   ready/busy item.
-* Setup closes by 10.1 ps at SS. The worst paths of r14, r16 and r18 are those
-  of r13, in [runs/r13_worst_paths.txt](runs/r13_worst_paths.txt).
-* Hold closes by 3.9 ps at FF, on scan shift input ports against the
-  tester's 0 ps minimum. Between registers every mode keeps at least 6.9 ps
-  at FF for the chip's flat timing (r16's database, one corner loaded, in
-  the r16 record).
+* Setup closes by 4.9 ps at SS, from the core reset synchronizer to
+  `ldpc_rd_valid`. The worst paths of r19 are in
+  [runs/r19_worst_paths.txt](runs/r19_worst_paths.txt).
+* Hold closes by 4.5 ps at FF, in scan shift between two registers on
+  `clk_scan` (`u_regs.core_wdata[27]` to `u_bridge.data_q[27]`), and by
+  8.1 ps in the functional modes. A chip that times the block flat can
+  read hold inside it a few picoseconds worse, so the chip must check scan
+  shift hold in its own flat timing.
 
 ## Release 1.1
 
