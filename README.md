@@ -32,7 +32,7 @@ sources with a patch of its own (`grade_1ghz/`).
 
 | Release | Commit | Built by | Release run | Verdict |
 |---|---|---|---|---|
-| 2.0 (1 GHz grade) | `07e4829` (grade unchanged since `7b63f1a`) | `make grade-signoff` | r18 (r16 on `eb66189`, r14 on `7b63f1a`) | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
+| 2.0 (1 GHz grade) | `30de7c9` (grade RTL, constraints and flow unchanged since `1b4a058`) | `make grade-signoff` | r20 (r19 on `1b4a058`) | `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc` |
 | 1.1 | `1d5385e` (r07 ran on `fefb9f8`) | `make eco-signoff` | r07 | `SIGNOFF OPEN downham_nfc-eco (not signed off): 29 passed; open: sdc` |
 | 1.0 | `308e832` | `make signoff` | r05 (r06 repeated it) | `SIGNOFF OPEN downham_nfc (not signed off): 28 passed; open: sdc` |
 
@@ -281,8 +281,9 @@ Still open besides the `sdc` item:
   inside the block. The sign-off bench measures 6 cycles at the ports.
 
 Continuous integration (`.ci/run`) works on the grade and passed on a
-clean clone of commit `bea7997` with an empty `HOME` and no lock beside it
-in 521 s, alone on the host. The
+clean clone of commit `a29ff4e` with an empty `HOME` and no lock beside it
+in 1,007 s, beside the own checks of run r20. The commits after it change
+documents and run records only. The
 design and bench checks of releases 1.0 and 1.1 and their completion unit
 checks moved to `make release-checks`, run before each release.
 
