@@ -80,9 +80,26 @@ the locked bench's ``reset_chan`` run (seed 1) failed as listed:
    reset_chan: BENCH FAIL at 342982.093 ns: completion unit: no records of one vector were offered back to back
    reset_chan seeds: 13 of 15 seeds with back-to-back records, 19 cases, worst gap 1 cycles, worst latency 3 cycles over 463 cases
 
-The crossing restart model, core reset, program order, channel clock mux,
-PHY word and settings copy tests were still running when this record was
-first written, and their results follow in the next revision of it.
+The core reset test, the program order test (48 offsets, closest 635 core
+cycles), the channel clock mux proof, the PHY word test and the settings
+copy test passed. The crossing restart model failed on its 600 s time-out,
+at step 52 of 55, as in r19:
+
+.. code-block:: text
+
+   UNIT RESET FAIL: time-out after 600 s, see build/1ghz/tests/unit_reset/sby.log
+
+Run again alone on r20's staged sources with a limit of 2,400 s, it passed
+every task at depth 55 in 767 s, so this machine needs more than the 600 s
+that earlier machines did. The commit after the run raises the
+script's default limit to 1,800 s and keeps the depth.
+
+.. code-block:: text
+
+   unit reset result: PASS at depth 55
+   unit reset desc_cover: PASS at depth 55
+   unit reset result_cover: PASS at depth 55
+   UNIT RESET PASS
 
 What failed or went unchecked
 =============================
@@ -94,5 +111,7 @@ What failed or went unchecked
 * The reset value of ``T_WB`` (96) does not cover tWB at 1 GHz. It is
   listed as a miss in the README, and software must write 0070h.
 * Five mutants survive the bench, as in r18 and r19.
+* The crossing restart model timed out at 600 s in the make target, and
+  passed alone with a longer limit, as above.
 * Releases 1.0 and 1.1 were not run again. Their last rebuild is r17, on
   commit ``eb2a911``, and no later commit changes their sources.

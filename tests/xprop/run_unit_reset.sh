@@ -13,7 +13,7 @@ cd "$(dirname "$0")/../.."
 design_json=${DESIGN_JSON:-design.json}
 work=${UNIT_RESET_WORK:-build/tests/unit_reset}
 depth=${UNIT_RESET_DEPTH:-55}
-run_limit=${UNIT_RESET_TIMEOUT:-600}
+run_limit=${UNIT_RESET_TIMEOUT:-1800}
 model_dir=tests/xprop
 
 command -v sby > /dev/null || fail "sby not found"
