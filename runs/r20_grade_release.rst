@@ -101,6 +101,9 @@ script's default limit to 1,800 s and keeps the depth.
    unit reset result_cover: PASS at depth 55
    UNIT RESET PASS
 
+``make grade-unit-reset`` at commit ``7aef62f``, with the new default limit,
+then passed on r20's build, every task at depth 55.
+
 What failed or went unchecked
 =============================
 

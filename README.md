@@ -144,8 +144,9 @@ Each item below is listed in `signoff/pending`:
   proof fails on a copy without the fast-side wait.
 * In r19 and r20 the crossing restart model stopped at its 600 s time-out
   on this machine and so failed. Alone with a longer limit it passed every
-  task at depth 55 in 767 s, and its default limit is now 1,800 s. It has
-  not run at that limit inside `make grade-own-checks`.
+  task at depth 55 in 767 s, and its default limit is now 1,800 s. At that
+  limit `make grade-unit-reset` passed on r20's build at `7aef62f`. The
+  whole `make grade-own-checks` has not run again since.
 * The release bars on the layout of r19 and r20 ended `SIGNOFF FAIL
   downham_nfc_1ghz (not signed off): 29 passed; failed: sdc`, on the same
   ready/busy item.
