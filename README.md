@@ -53,7 +53,8 @@ The grade's RTL takes a PHY word only as the answer to a read strobe of an
 earlier channel cycle, so a status phase takes exactly its one word, and a
 settings copy no longer restarts the shared guard and timeout ticks
 (specification, section 14.3). `tests/phy_answer` and `tests/settings_copy`
-show both faults on the RTL of release 1.1 and pass on the grade's. Every north-edge stream passes a registered two-entry slice,
+fail on the RTL of releases 1.0 and 1.1 and pass on the grade's.
+Every north-edge stream passes a registered two-entry slice,
 the core reset synchronizer closes the ports through one gate and resets each
 unit through a registered copy of its own, and the result tag check compares
 with a registered copy of the waiting sector (specification, section 14).
@@ -67,8 +68,9 @@ which ran from the release 1.0 floorplan through the grade's flow, the
 whole sign-off run and the own checks. It ended
 `SIGNOFF OPEN downham_nfc_1ghz (not signed off): 29 passed; open: sdc`, with
 `frozen`, `equiv`, `rtl`, `crossings` and `slack` passing. The make target
-ended with an error, because two runs of the own checks fail (listed
-below). Its layout and figures equal those of run r19
+ended with an error, because three runs of the own checks failed: the two
+listed in `signoff/pending` and the crossing restart model's time-out, all
+described below. Its layout and figures equal those of run r19
 ([runs/r19_grade_mends.rst](runs/r19_grade_mends.rst)), which laid out the
 same RTL, constraints and flow from `1b4a058`. Releases 1.0 and 1.1 were
 last rebuilt from a clean clone of `eb2a911` in run r17
